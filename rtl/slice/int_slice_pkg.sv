@@ -1,0 +1,28 @@
+// Slice parameters and the packet context passed to the merge
+package int_slice_pkg;
+
+  // Longest record in 32-bit words (9 to 12)
+  localparam int RECORD_WORDS = 12;
+
+  localparam int BEAT_BYTES = 64;
+  localparam int RING_DEPTH = 64;
+
+  // Per-packet context, one for every packet in ring order. The header
+  // fields hold the values to write when insert or set_e is set.
+  typedef struct packed {
+    logic        insert;
+    logic        set_e;
+    logic [6:0]  stack_head;
+    logic [3:0]  words;
+    logic [6:0]  ip_offset;
+    logic [6:0]  udp_offset;
+    logic [15:0] ip_length;
+    logic [15:0] ip_checksum;
+    logic [15:0] udp_length;
+    logic [15:0] udp_checksum;
+    logic [7:0]  shim_length;
+    logic [7:0]  md_flags;
+    logic [7:0]  hop_count;
+  } pkt_ctx_t;
+
+endpackage
