@@ -1,0 +1,55 @@
+# Slice power grid: M1/M2 rails, M5 straps over everything, M6 straps as supply pins
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/2_2_scan_swap.odb
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# The top drops its via stacks onto the M6 straps, so they are the pins.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The M5 straps cross the register files and pick up their M4 stripes.
+define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -grid_over_boundary
+add_pdn_connect -grid register_files -layers {M4 M5}
+
+pdngen
+
+# Every supply pin must reach the grid.
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr unconnected
+        }
+    }
+}
+set report [open $reports/power_grid.txt w]
+puts $report "unconnected_supply_pins $unconnected"
+foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net -error_file $reports/power_grid_$net.rpt} message]} {
+        puts "check_power_grid $net: $message"
+        puts $report "check_power_grid $net fail"
+    } else {
+        puts $report "check_power_grid $net pass"
+    }
+}
+close $report
+
+run_hook pdn
+save_stage 2_3_pdn
+
+# early abstract for the top floorplan: outline, signal pins and the M6 supply pins
+file mkdir $build/abstract
+write_abstract_lef $build/abstract/int_slice_floorplan.lef
