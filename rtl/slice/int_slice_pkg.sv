@@ -25,4 +25,22 @@ package int_slice_pkg;
     logic [7:0]  hop_count;
   } pkt_ctx_t;
 
+  // Parsed header of an INT packet that gets a record or the E flag, as it
+  // waits in the parser's queue for its metadata. Header fields are the
+  // values found in the packet.
+  typedef struct packed {
+    logic        set_e;
+    logic [3:0]  words;
+    logic [8:0]  instructions;
+    logic        vlan;
+    logic [3:0]  ihl;
+    logic [15:0] ip_length;
+    logic [15:0] ip_checksum;
+    logic [15:0] udp_length;
+    logic [15:0] udp_checksum;
+    logic [7:0]  shim_length;
+    logic [7:0]  md_flags;
+    logic [7:0]  hop_count;
+  } pkt_desc_t;
+
 endpackage

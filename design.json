@@ -1,0 +1,99 @@
+{
+  "top": "arouca_int",
+  "files": [
+    "rtl/slice/int_slice_pkg.sv",
+    "rtl/slice/desc_queue.sv",
+    "rtl/slice/hdr_parser.sv",
+    "rtl/slice/hdr_update.sv",
+    "rtl/slice/head_buffer.sv",
+    "rtl/slice/int_slice.sv",
+    "rtl/slice/md_queue.sv",
+    "rtl/slice/merge.sv",
+    "rtl/slice/pkt_in_stage.sv",
+    "rtl/slice/pkt_out_stage.sv",
+    "rtl/slice/record_builder.sv",
+    "rtl/slice/slice_counters.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sram_64x64.sv",
+    "rtl/top/arouca_int.sv",
+    "rtl/top/axi_slave.sv",
+    "rtl/top/clock_divider.sv",
+    "rtl/top/global_regs.sv",
+    "rtl/top/md_stage.sv",
+    "rtl/top/port_regs.sv",
+    "rtl/top/reg_bus_stage.sv",
+    "rtl/top/reset_pipeline.sv",
+    "rtl/top/timestamp.sv",
+    "rtl/top/tod_sync.sv",
+    "rtl/top/ts_spine.sv",
+    "rtl/top/util_meter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    },
+    {
+      "port": "clk_tod",
+      "period_ns": 6.4,
+      "target_ns": 6.4
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_tod_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "arouca_int_tb",
+    "files": [
+      "tb/arouca_int_tb_pkg.sv",
+      "tb/arouca_int_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/*.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/int_model.py",
+  "macros": [
+    "fakeregfile_64x64",
+    "int_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/arouca_int.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_line_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,152 @@
+Arouca-INT design review
+========================
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it and worked concrete cases through it. A second
+review of the plan followed. Each row gives the failing case, its severity, the
+fix now in the specification and the test or run that covers it. Status says
+whether that test or run has been done and what it showed, and names the run
+record where there is one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - R1
+     - Serious
+     - Packets never shared a beat. A 145-byte packet with a 12-word record
+       is 193 bytes, 4 beats (3.76 ns), while it arrives every 3.30 ns at
+       400GbE, so 361 Gb/s is carried. Every length from 145 to 168 and 209
+       to 215 bytes failed.
+     - Output packed at 16-byte segments (``sop_segment``, ``eop_byte``), the
+       merge rotating by record length plus packing offset, and the record
+       pre-rotated by 2 bytes in wiring instead of an alignment prefix.
+     - Sustained workload from 128 to 1518 bytes (143, 145, 160, 168, 209 and
+       215 included), ``line_gbps`` at least 400 on every port and length.
+     - Open
+   * - R2
+     - Serious
+     - ``clk_axi`` was made inside the block with no clock or phase at the
+       ports. A master dividing on the other core edge loses writes, and
+       timing assumed 1,129 ps where the part gives 188 ps.
+     - ``clk_axi`` exists only at the AXI slave and is forwarded on
+       ``axi_aclk``. AXI ports are timed against it, everything else runs in
+       ``clk_core``, and a core reset stops ``axi_aclk`` until the release.
+     - Bench AXI master clocked by ``axi_aclk``, each reset alone in a
+       transfer and an access in the first cycle after each release. Top
+       constraints with the forwarded clock.
+     - Open
+   * - R3
+     - Serious
+     - With the stages of links 3 to 7 next to their pins in channel 3, 970
+       metadata wires had to turn east in a 10 um channel of 364 tracks.
+     - At most two links per channel mouth (pins at channels 2 to 5, 12 um
+       channels there), stages of links 4 to 7 in channel 3 reached over M7.
+     - Global route of the base and ECO tops with slice abstracts, pins and
+       stages placed: no overflow, M7 use at the densest cut recorded.
+     - Open
+   * - R4
+     - Serious
+     - A clock trunk from the mid-west pin puts far slices about 155 ps after
+       near ones, against 100 ps of flat skew.
+     - Balanced binary tree along the column, every channel tap within 20 ps
+       at SS and FF.
+     - Flat timing after the top's tree with the latency at each slice's
+       clock pin, and the flat skew check within 100 ps.
+     - Open
+   * - R5
+     - Serious
+     - The credit link had no reset handshake. A core reset with 64 credits
+       out gave the egress 128, so unread heads were overwritten, and with
+       54 beats held credits were lost.
+     - ``pkt_in{n}_link`` and ``pkt_out{n}_link`` low in reset. The egress
+       clears its count while the link is low and the slice returns 64
+       credits after the release. The MAC discards a packet cut by a link
+       fall.
+     - Bench pulses ``rst_core_n`` at its minimum length with the ring empty
+       and with 54 beats held, MAC stalled, checking for overwritten beats
+       and lost credits.
+     - Open
+   * - R6
+     - Serious
+     - With bumps as single points 50 um apart, drop read 2.7% at 1.6 W/mm2,
+       against a top share of 2.0%.
+     - Feed points are bump pad areas on the M9 straps, each rail's bumps at
+       most 50 um apart, split 0.5% to the slice and 2.5% to the top.
+     - IR sign-off at both levels on the sustained workload.
+     - Open
+   * - R7
+     - Moderate
+     - Counters in ``clk_axi`` miss half of the single-cycle core events.
+     - Counters count in ``clk_core`` and are read over the register bus,
+       with the high word latched on a low-word read.
+     - Sustained workload comparing every counter with the bench's count.
+     - Open
+   * - R8
+     - Moderate
+     - An incremental UDP checksum update turns a zero IPv4 UDP checksum into
+       a wrong non-zero one, and a computed zero must be sent as 0xFFFF.
+     - A zero checksum stays zero and a computed zero is sent as 0xFFFF.
+     - Model and bench cases with a zero checksum and a record whose sum
+       comes out to 0xFFFF.
+     - Open
+   * - R9
+     - Moderate
+     - Slice M5 straps only over the macros left most cell rows without a
+       strap, since rails and M6 are both horizontal.
+     - M5 straps across the whole slice, also picking up the macros' M4
+       supply stripes.
+     - The flow's unconnected-supply check on the floorplanned slice.
+     - Open
+   * - S1
+     - Serious
+     - A packet that starts in segment 1, 2 or 3 had no correct source for
+       its header words. With the stack head at byte 58, a 12-word record and
+       a start in segment 3, the header must move 12 words and the body 24,
+       but the select offered only an unrotated beat and one rotated by 24,
+       and 24 displaced words exceed a one-beat carry. Stalling the input
+       instead makes 129-byte packets take 4 cycles (317 Gb/s), and each
+       such packet leaves the next in segment 3 again.
+     - The header source is rotated by the packing offset, the record's
+       rotation includes that offset, and the carry holds up to 24 words.
+     - Bench run with each length from all four start segments, and the
+       sustained workload with 129-byte packets.
+     - Open
+   * - S2
+     - Serious
+     - After a core reset, metadata still in the traffic manager was paired
+       with the wrong packets, because the metadata link had no link
+       signal. Every later record on the port carried another packet's
+       latency, occupancy and timestamps with valid checksums.
+     - ``md{n}_link`` output, low in reset. Both neighbours drop every
+       packet of which a beat or the metadata was already sent, and restart
+       at the same next packet.
+     - Bench core reset with the packets ahead and with the metadata ahead,
+       every packet carrying unique metadata.
+     - Open
+   * - S3
+     - Serious
+     - A core reset during a register access cleared the request or its
+       response in the register bus, while the AXI slave kept waiting, so
+       RVALID or BVALID never came.
+     - After a core reset the AXI slave ends any outstanding access with
+       ``SLVERR``.
+     - Bench core reset in each cycle of a read and of a write.
+     - Open
+   * - S4
+     - Serious
+     - The plan's top count of 25,100 instances exceeds the limit of 24,000.
+       At 22,840 the ECO's 12% is 2,740 instances, of which the metadata
+       change alone would take 2,730 if it moved the port buffers.
+     - Base below 22,800 instances. The metadata buffers stand in channels
+       that the routes of both revisions pass, so the ECO only adds
+       repeaters.
+     - Top instance count at each placement and the ECO's touched-instance
+       count.
+     - Open

@@ -1,0 +1,409 @@
+Arouca-INT specification
+========================
+
+Arouca-INT inserts in-band network telemetry records into the packets of one
+3.2 Tb/s egress pipe of the switch. It sits in a column between the egress
+pipelines (west) and the port MACs (east), and it is built in ASAP7 at
+1.0625 GHz as eight identical slice partitions (``int_slice``, one per 400GbE
+port) under a thin top (``arouca_int``). What is seen at the ports and
+registers is specified in the Arouca-INT interface document. This document is
+the plan behind it: the units, the clocks and resets, the floorplan and the
+budgets. The figures marked "estimate" are from the plan and are replaced by
+measured ones in the run records as the layout matures.
+
+Data flow
+---------
+
+A packet enters slice n on ``pkt_in{n}``, one 64-byte beat per cycle against
+credits. The slice writes every beat into a 64-beat ring and parses the head
+beats on the way in. The packet's metadata comes from the traffic manager on
+``md{n}``, through a two-entry register stage in the top, into a small queue in
+the slice. When a packet has both its parsed header and its metadata, the
+slice builds the record and the new header fields, and the merge reads the
+packet back out of the ring, inserts the record at the stack head and packs the
+result onto ``pkt_out{n}`` at 16-byte segments.
+
+.. list-table:: Slice units
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - ``pkt_in_stage``
+     - Input register at the west pins, credit return, ring occupancy and
+       overflow, link state
+   * - ``hdr_parser``
+     - Header stack parse of the first two beats, one descriptor per packet,
+       descriptor queue of 8
+   * - ``head_buffer``
+     - 64-beat ring in eight ``fakeregfile_64x64`` macros (one 64-bit lane
+       each, behind the ``sram_64x64`` wrapper), beat sideband in flops, read
+       pointer and credit release
+   * - ``md_queue``
+     - Metadata register stage at the north pins and a queue of 4
+   * - ``record_builder``
+     - Bitmap decode, field crossbar, record length and record checksum sum,
+       egress timestamp
+   * - ``hdr_update``
+     - New IPv4 total length and checksum, UDP length and checksum, shim
+       length, hop count and E flag
+   * - ``merge``
+     - Rotators, per-word select among header, body, record and carry words,
+       the carry register, header write, packing at 16-byte segments
+   * - ``pkt_out_stage``
+     - Output register and two-beat skid buffer at the east pins, bytes sent
+   * - ``slice_counters``
+     - The port's counters, read over the register bus
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Job
+   * - ``axi_slave`` and global registers
+     - North channel
+     - AXI4-Lite on ``clk_axi``, master of the register bus in ``clk_core``
+   * - Clock divider
+     - North channel
+     - One clock gate on the core clock, enabled on alternate cycles, making
+       ``clk_axi``, which is forwarded on ``axi_aclk``
+   * - ``port_regs`` (per port)
+     - Channel n
+     - ``PORT_CTRL``, ``PORT_ID_L1``, ``PORT_ID_L2``
+   * - ``util_meter`` (per port)
+     - Channel n
+     - Bytes sent per window of 4096 cycles
+   * - ``tod_sync``, ``timestamp``
+     - North channel
+     - Time-of-day capture and crossing, 64-bit ns timestamp with a 24-bit
+       fraction
+   * - ``ts_spine``
+     - Channels 5 and 2
+     - Timestamp pipeline with the same latency to every slice
+   * - ``md_stage`` (per link)
+     - Channels 0 to 3
+     - Two-entry register stage of the metadata link
+   * - Reset synchronizers
+     - North channel
+     - One per reset, then the pipelined synchronous core reset
+
+Head latency
+~~~~~~~~~~~~
+
+The specification allows 9 cycles from a packet's first beat at the input
+pins to its first output beat at the output pins, when the slice is idle and
+the metadata is waiting. The plan spends them as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Input register at the pins
+     - 1
+   * - Ring write
+     - 1
+   * - Ring read (macro access, 240 ps derated)
+     - 1
+   * - Read register
+     - 1
+   * - Rotate
+     - 1
+   * - Select and carry
+     - 1
+   * - Output register at the pins
+     - 1
+   * - Total, with 2 cycles of margin
+     - 7
+
+The parser takes one cycle on the second head beat and the record builder two,
+so the context of a packet whose stack head lies in its second beat is ready
+one cycle after its first beat reaches the rotate stage. The merge waits for it
+there, which costs one of the two cycles of margin. The measured latency is
+the testbench's ``head_latency_cycles`` figure.
+
+Throughput
+~~~~~~~~~~
+
+A 400GbE port delivers (L + 20) bytes per packet at 50 GB/s, which is
+(L + 20) / 47.06 cycles of 941 ps for a packet of L bytes. The output moves 64
+bytes a cycle, and with packing at 16-byte segments a packet with a 12-word
+record takes (L + 48) / 64 cycles, rounded up to a quarter. At 128 bytes that
+is 2.75 cycles against 3.14 available, and the margin grows with length. Without
+packing, a 145-byte packet would take 4 cycles against 3.51 (361 Gb/s), which
+is why the output is packed. A packet can start in any of the four segments,
+so the merge rotates the body by the record length plus four words per
+segment, rotates the record by the stack head plus the same offset, and
+carries up to 24 words (a packet starting in segment 3 with a 12-word record)
+into the next beat. The merge stalls the ring read only when the carry holds
+a whole beat.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Use
+   * - ``clk_core``
+     - Port, mid-west
+     - 941 ps
+     - Everything but the AXI4-Lite slave and the time-of-day capture
+   * - ``clk_axi``
+     - Clock gate on ``clk_core`` in the north channel
+     - 1882 ps
+     - AXI4-Lite slave, forwarded on ``axi_aclk``
+   * - ``clk_tod``
+     - Port, north
+     - 6.4 ns, asynchronous
+     - Time-of-day capture
+
+``clk_axi`` exists only at the AXI slave. The divider is one integrated clock
+gate on the core clock, enabled on alternate cycles by a phase flop that the
+core reset clears, so a core reset stops ``axi_aclk`` until the release and the
+master and slave stop and resume together. The AXI ports are timed against the
+forwarded clock. The slave's transfers to and from the register bus are
+synchronous paths of one core period. The time-of-day value crosses into
+``clk_core`` by a request and acknowledge handshake through two-stage
+synchronizers, with the data held stable while it is taken, and the crossing is
+bounded in timing by a maximum delay.
+
+Core clock tree. A trunk from the mid-west pin with taps along it would put
+the far slices about 155 ps after the near ones (about 45 ps per 100 um at SS),
+against 100 ps of flat skew. The top's tree is therefore a balanced binary
+tree along the column, with taps at the half, quarter and eighth points and
+then one per channel, so every channel tap sees the same delay within 20 ps at
+SS and FF. Each tap drives its slice's clock pin (north edge, centre) and the
+channel's own registers, which are delayed to the slices' insertion delay. In
+the slice the SRAM clock pins hang on the register tree, not on a separate
+macro tree. Skew over every register of the block is held within 100 ps, as
+measured by flat timing across the hierarchy.
+
+Resets and scan
+---------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock. The synchronized core reset then runs down the
+column as a pipelined synchronous reset, so no reset net spans the block in
+one cycle. Every other reset inside the design is synchronous, because the
+kit's scan flops have no asynchronous reset. The reset lengths and what each
+reset clears are in the interface document.
+
+Every flop is on a scan chain except the reset-synchronizer flops and the
+first stages of synchronizers. A slice has 8 chains and the top has 4 in
+``clk_core`` and 1 in ``clk_tod``. The slices' chains are joined in order 0
+to 7 at the top, which gives the block 13 chains. Clock gates are the kit's
+integrated clock gate behind the ``clock_gate`` wrapper, with the test enable
+on ``scan_en``, so shift clocks every register and ``clk_axi`` equals
+``clk_core`` in shift. The ``shift`` mode times every clock at 10 ns.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Cells (estimate)
+     - 26,000 at about 0.14 um2, 3,640 um2
+   * - Macros
+     - 8 x ``fakeregfile_64x64``, 8.36 x 28 um (234 um2 each, 1,872 um2)
+   * - Utilization
+     - 46% with the macros counted: (3,640 + 1,872) / 0.46 = 11,980 um2
+   * - Core (estimate)
+     - 156 x 77 um
+   * - Layers
+     - M1 to M6
+
+The macros stand in two rows of four in the middle third, against the north
+and south core edges, with their pins facing west toward the write and read
+logic. Read data crosses the macros on M5 and M6 to the merge in the east
+third. Packet input pins are on the west edge and packet output pins on the
+east edge, next to their registers. Everything else (metadata, timestamp,
+configuration, register bus, reset, scan and the clock, at the centre) is on
+the north edge.
+
+.. list-table:: Slice pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Length
+     - Mean pitch
+   * - West
+     - 524 (packet in, credit, link)
+     - 77 um
+     - 147 nm, three M4 tracks
+   * - East
+     - 525 (packet out, ready, link)
+     - 77 um
+     - 147 nm
+   * - North
+     - about 500 (metadata 194, timestamp 64, configuration 129, register bus
+       75, utilization, reset, scan, clock)
+     - 156 um
+     - 312 nm, six M5 tracks
+
+Top
+~~~
+
+Slices stand in one column, all in R0, slice 0 southmost. Channel n lies just
+north of slice n and channel S at the south end. The west and east strips hold
+the buffers of the packet ports and give the spine vertical tracks on M3, M5
+and M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value (estimate)
+   * - Die
+     - 180 x 714 um, 3.97 to 1
+   * - Strips
+     - 12 um west and east of the slices (12 + 156 + 12 = 180)
+   * - Channels
+     - S, 0, 1, 6 and 7 at 10 um, 2 to 5 at 12 um, 98 um in all
+       (616 + 98 = 714)
+   * - Layers
+     - M1 to M7, with M7 only (vertical) over the slices, M8 and M9 power
+
+Horizontal top routing runs only in the channels, on M4 and M6 (208 + 156 =
+364 tracks in 10 um, 437 in 12 um) plus short M2. Over a slice the top has M7
+only, 156 / 0.064 = 2,437 tracks.
+
+Metadata spine
+~~~~~~~~~~~~~~
+
+A link is 194 wires. No channel mouth takes more than two links (388 wires,
+within the 437 tracks of a 12 um channel): the md pins of links 0 and 1 sit at
+channel 2, links 2 and 3 at channel 3, links 4 and 5 at channel 4, and links
+6 and 7 at channel 5. Each link turns east in its channel and runs on M7 to its
+``md_stage``. The stages of links 0 to 3 sit in channel n next to slice n's
+north pins, and those of links 4 to 7 in channel 3, from where their outputs
+climb M7 to slices 4 to 7 (at most about 350 um, one full cycle). Channel 3
+then holds five stages, about 900 um2 of cells in 1,870 um2, so its density is
+watched at placement.
+
+In the ECO revision the md pins move to the south edge. The runs go straight
+north on M7 to the same stages (at most about 360 um), the port buffers move
+with the pins, and no flop moves. The densest cut carries about 1,550 md bits
+plus the timestamp and the register bus: over slice 4 in the base and over
+slice 0 in the ECO. That is about 69% of the M7 tracks over a slice, and 43%
+with the strips' vertical tracks.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails, M5 straps across the whole slice (which
+also pick up the macros' M4 supply stripes) and M6 straps that are the slice's
+supply pins. The top has its own rails and M5 straps in the channels, M8 and
+M9 straps, and via stacks through M7 onto the slices' M6 pins. Feed points are
+the bump pads (about 16 um, taken as areas on the M9 straps) of a staggered
+array with each rail's bumps at most 50 um apart. A single feed point per bump
+read 2.7% of drop at 1.6 W/mm2 on this kit, while pad areas read about half of
+that.
+
+The static drop limit of 3% per rail is shared between the levels because
+their drops add: 0.5% to the slice and 2.5% to the top, with each SRAM macro
+counted at 1.5 mW. At an estimated 1.7 W/mm2 the top's share is expected near
+1.5%.
+
+Timing budgets
+--------------
+
+Targets are at SS, 0.63 V, 100 C with 5% OCV (10% on the SRAM, whose only
+view is typical), 28 ps setup and 8 ps hold uncertainty, and hold at FF too.
+
+.. list-table:: Top port budgets (func)
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside the block
+   * - Packet in and credits (west)
+     - 40%, 376 ps
+     - 565 ps
+   * - Packet out and ready (east)
+     - 40%, 376 ps
+     - 565 ps
+   * - Metadata links
+     - 45%, 424 ps
+     - 517 ps to the ``md_stage``
+   * - AXI4-Lite
+     - 753 ps against ``axi_aclk``
+     - 1129 ps of the 1882 ps period
+   * - Time of day
+     - 2.24 ns on ``clk_tod``
+     - 4.16 ns
+
+The slice's budgets follow from the top's. The top's share of a packet path is
+80 ps (a port buffer and about 20 um of wire), so the slice sees 376 + 80 =
+456 ps outside on its packet pins and keeps 485 ps inside, which its pin
+registers use only in part. In the ECO revision the outside share grows to
+471 + 80 = 551 ps, leaving 390 ps, which the registers at the slice's pins
+meet with few changes.
+
+.. list-table:: Slice port budgets (func)
+   :header-rows: 1
+
+   * - Slice ports
+     - Outside
+     - Reason
+   * - ``pkt_in_*``, ``pkt_in_credit``, ``pkt_in_link``, ``pkt_out_*``,
+       ``pkt_out_ready``
+     - 456 ps
+     - Top's 40% plus its 80 ps share
+   * - ``md_data``, ``md_valid``, ``md_ready``
+     - 450 ps
+     - From the ``md_stage`` over up to 350 um of M7
+   * - ``ts_ns``
+     - 400 ps
+     - From a ``ts_spine`` stage in channel 5 or 2
+   * - Configuration, utilization, register bus, reset, bytes sent
+     - 300 ps
+     - From the units of channel n, next to the slice
+
+Sizes and the ECO allowance
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Slice cells
+     - 26,000 (the slice's limit allows 52,000)
+   * - Top's own logic
+     - 12,000 cells
+   * - Top instances, base
+     - below 22,800 (limit 24,000)
+   * - ECO, slice
+     - at most 2% of its instances added, resized or moved
+   * - ECO, top
+     - at most 12% of its instances
+
+The top's instances are its own logic (12,000), the packet and metadata port
+buffers (about 10,100) and the clock tree, hold buffers and repeaters (about
+3,000), 25,100 in all, which is over the top's limit of 24,000. The ECO
+revision has the same limit and adds up to 1,160 repeaters, so the base may
+hold at most 22,840 instances. Its 12% allowance is then 2,740, while the
+metadata change alone touches 1,570 moved port buffers and adds up to 1,160
+repeaters, 2,730 in all. That leaves about ten instances for the timing, slew
+and hold repairs and the 50% packet delays, and cutting port buffers makes it
+worse: at 20,000 instances the allowance is 2,400. We therefore keep the base
+below 22,800 instances, place the metadata buffers in channels that the routes
+of both revisions pass, so that the ECO leaves them in place and only adds
+repeaters, and track the top's instance count from the first placement.
+
+``RECORD_WORDS`` sets the record's longest length and moves the slice's size
+the most. It starts at 12, which serves every combination of the nine
+supported bitmap bits. The first synthesis of each level decides it, within 9
+to 12, as the value that comes nearest 26,000 cells per slice without cutting
+function. The counts and the choice are in the run records.
