@@ -135,11 +135,20 @@ no ready signal: the egress pipeline sends only against credits.
 
 Credit protocol. The egress pipeline keeps a credit count. While
 ``pkt_in{n}_link`` is low the count is zero and nothing is sent. After the
-link rises the slice returns its 64 credits, one a cycle, and then one for
-each beat that has left the ring. Each credit adds one, each beat sent takes
-one, and a beat may be sent only with the count above zero. The slice
-ignores ``pkt_in{n}_valid`` while its link is low. A beat that arrives with
-the ring full (a protocol error) is dropped and counted in ``OVERFLOW``.
+link rises the slice returns credits, one a cycle at most, and each credit adds
+one to the count. Each beat sent takes one, and a beat may be sent only with
+the count above zero. A credit stands for one beat of ring space, and the slice
+never has more than 64 credits out.
+
+The slice keeps the parsed headers of at most 8 packets that wait for the
+merge. It holds a credit back while the credits already out, together with
+those headers and the packets still being parsed, could reach 8, because each
+credit may carry the first beat of a new packet. A held credit is returned as
+soon as a header leaves for the merge. With the egress pipeline sending within
+three cycles of a credit, this does not slow a port at any packet length from
+128 bytes. When no packet is in the slice, 8 credits are out. The slice
+ignores ``pkt_in{n}_valid`` while its link is low. A beat that arrives with no
+credit out (a protocol error) is dropped and counted in ``OVERFLOW``.
 
 Metadata input (port n, west edge)
 ----------------------------------
@@ -166,10 +175,8 @@ Metadata input (port n, west edge)
 The traffic manager sends exactly one metadata word for every packet of the
 port, INT or not, in packet order. Metadata may arrive before, during or after
 its packet's beats, but the traffic manager must not make a metadata transfer
-wait for beats of the same or a later packet. A slice keeps the parsed headers
-of up to 8 packets that wait for their metadata, so a packet's metadata must be
-transferred before the first beat of the eighth packet after it is sent. The
-slice takes up to 4 metadata words ahead of their packets. A packet's head
+wait for beats of the same or a later packet. The slice takes up to 4
+metadata words ahead of their packets. A packet's head
 waits in the ring until its metadata has arrived. The metadata of a packet
 without an inserted record is taken and discarded.
 
@@ -279,8 +286,9 @@ Supported header stack. A packet is an INT packet when, from byte 0:
 and port n's ``INSERT_ENABLE`` is set. Every other packet passes unchanged and
 is only counted. Headers are as in the INT specification (version 2.1): the
 shim's length counts the shim, the metadata header and the stack in 4-byte
-words, and the metadata header holds the E flag (bit 6 of its first byte,
-counting bit 7 as the most significant), the hop metadata length (HopML) and
+words, and the metadata header holds the E flag (bit 2 of its first byte,
+mask 0x04, after the 4-bit version and the D flag), the hop metadata length
+(HopML, the low 5 bits of byte 2) and
 the remaining hop count (RHC, byte 3), and the 16-bit instruction bitmap
 (bytes 4 and 5).
 
@@ -518,10 +526,10 @@ Time of day
      - in
      - Load ``tod_time`` into the block's timestamp.
 
-A load that is taken in ``clk_tod`` reaches the timestamp after the crossing,
-about 4 ``clk_tod`` cycles and 3 core cycles later, with its fraction cleared.
-The crossing delay is not compensated. Loads closer together than 8
-``clk_tod`` cycles may be merged into the later one, and each load taken
+A load that is taken at a ``clk_tod`` edge reaches the timestamp in every
+slice one ``clk_tod`` cycle and three to four core cycles later, with its
+fraction cleared. The crossing delay is not compensated. Loads closer together
+than 8 ``clk_tod`` cycles may be merged into the later one, and each load taken
 counts once in ``TOD_LOADS``. Between loads the timestamp advances by
 ``TS_INCREMENT`` every core cycle. Every slice sees the same timestamp value
 in the same cycle.
