@@ -56,7 +56,16 @@
     "seconds": 40,
     "instance": "dut.u_slice_0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lengths",
+      "+test=headers",
+      "+test=axi",
+      "+test=reset_credit",
+      "+test=reset_metadata",
+      "+test=reset_axi",
+      "+test=resets",
+      "+test=tod",
+      "+test=tod_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -175,8 +175,9 @@ Metadata input (port n, west edge)
 The traffic manager sends exactly one metadata word for every packet of the
 port, INT or not, in packet order. Metadata may arrive before, during or after
 its packet's beats, but the traffic manager must not make a metadata transfer
-wait for beats of the same or a later packet. The slice takes up to 4
-metadata words ahead of their packets. A packet's head
+wait for beats of the same or a later packet. Port n takes up to 6 metadata
+words ahead of their packets (two in the top's metadata stage and four in the
+slice). A packet's head
 waits in the ring until its metadata has arrived. The metadata of a packet
 without an inserted record is taken and discarded.
 

@@ -1,0 +1,201 @@
+"""Tests of the reference model; run with `python3 model/test_model.py` or pytest."""
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from int_model import (E_FLAG, HOP_EXCEEDED, INSERTED, PASS, UNSUPPORTED, Config, Counters,
+                       Metadata, be16, check_packing, ipv4_checksum, pack, process,
+                       record_words, udp_checksum)
+from packets import int_packet, make_rng, plain_packet
+
+FULL_BITMAP = 0xFF80
+
+
+def config():
+    return Config(node_id=0xA1B2C3D4, int_udp_port=0x1234, insert_enable=[True] * 8,
+                  port_id_l1=[0x100 + n for n in range(8)],
+                  port_id_l2=[0x2000_0000 + n for n in range(8)])
+
+
+def metadata(number=1):
+    return Metadata(ingress_ts=0x0000_0123_4567_8000 + number, ingress_port_l2=0x3300_0000 + number,
+                    ingress_port_l1=0x4400 + number, queue_id=0x55, queue_occupancy=0x010203 + number,
+                    buffer_id=0x66, buffer_occupancy=0x040506 + number, reserved=0xBEEF)
+
+
+def ip_offset(data):
+    return 18 if be16(data, 12) == 0x8100 else 14
+
+
+def assert_checksums_valid(data):
+    ip = ip_offset(data)
+    assert be16(data, ip + 10) == ipv4_checksum(data, ip)
+    if be16(data, ip + 4 * (data[ip] & 15) + 6) != 0:
+        assert be16(data, ip + 4 * (data[ip] & 15) + 6) == udp_checksum(data, ip)
+
+
+def test_ipv4_checksum_known_header():
+    header = bytes.fromhex("45000073000040004011b861c0a80001c0a800c7")
+    assert ipv4_checksum(bytes(14) + header, 14) == 0xB861
+
+
+def test_insert_full_record():
+    rng = make_rng(1)
+    cfg = config()
+    data = int_packet(200, rng, bitmap=FULL_BITMAP)
+    assert_checksums_valid(data)
+    egress = 0x0000_0123_4567_9F00
+    out, header = process(data, metadata(), cfg, 3, egress_ts=egress, tx_util=0x1000)
+    assert header.kind == INSERTED
+    assert header.words == 12
+    assert len(out) == 248
+    assert_checksums_valid(out)
+    ip, udp, shim, md_header = 14, 34, 42, 46
+    assert be16(out, ip + 2) == be16(data, ip + 2) + 48
+    assert be16(out, udp + 4) == be16(data, udp + 4) + 48
+    assert out[shim + 1] == data[shim + 1] + 12
+    assert out[md_header + 3] == data[md_header + 3] - 1
+    assert out[:58] != data[:58]
+    assert out[58 + 48:] == data[58:]
+
+    # record words in bit order
+    words = [int.from_bytes(out[58 + 4 * i:62 + 4 * i], "big") for i in range(12)]
+    md = metadata()
+    assert words == [cfg.node_id, md.ingress_port_l1 << 16 | cfg.port_id_l1[3],
+                     (egress - md.ingress_ts) & 0xFFFFFFFF,
+                     md.queue_id << 24 | md.queue_occupancy,
+                     md.ingress_ts >> 32, md.ingress_ts & 0xFFFFFFFF,
+                     egress >> 32, egress & 0xFFFFFFFF,
+                     md.ingress_port_l2, cfg.port_id_l2[3], 0x1000,
+                     md.buffer_id << 24 | md.buffer_occupancy]
+
+
+def test_every_record_length_vlan_and_ihl():
+    rng = make_rng(2)
+    cfg = config()
+    for bits in range(1, 512):
+        bitmap = bits << 7
+        for vlan in (False, True):
+            ihl = 5 + bits % 11
+            data = int_packet(130 + bits % 64, rng, bitmap=bitmap, vlan=vlan, ihl=ihl)
+            out, header = process(data, metadata(bits), cfg, bits % 8,
+                                  egress_ts=rng.getrandbits(64), tx_util=rng.getrandbits(20))
+            assert header.kind == INSERTED
+            assert header.head == 14 + 4 * vlan + 4 * ihl + 24
+            assert header.head % 4 == 2
+            assert len(out) == len(data) + 4 * record_words(bitmap)
+            assert_checksums_valid(out)
+
+
+def test_zero_udp_checksum_stays_zero():
+    rng = make_rng(3)
+    data = int_packet(180, rng, zero_udp_checksum=True)
+    out, header = process(data, metadata(), config(), 0, egress_ts=5)
+    assert header.kind == INSERTED
+    assert be16(out, 40) == 0
+    assert be16(out, 24) == ipv4_checksum(out, 14)
+
+
+def test_computed_zero_udp_checksum_is_sent_as_ffff():
+    rng = make_rng(4)
+    cfg = config()
+    bitmap = 0x8000  # node ID only
+    data = int_packet(150, rng, bitmap=bitmap)
+    cfg.node_id = 0
+    out, _ = process(data, metadata(), cfg, 0)
+    # the node ID word that brings the sum to 0xFFFF
+    checksum = be16(out, 40)
+    cfg.node_id = (checksum << 16) | 0
+    out, header = process(data, metadata(), cfg, 0)
+    assert header.kind == INSERTED
+    assert be16(out, 40) == 0xFFFF
+    assert udp_checksum(out, 14) == 0xFFFF
+
+
+def test_hop_count_exceeded_sets_e_flag():
+    rng = make_rng(5)
+    data = int_packet(160, rng, rhc=0)
+    out, header = process(data, metadata(), config(), 0)
+    assert header.kind == HOP_EXCEEDED
+    assert len(out) == len(data)
+    assert out[46] == data[46] | E_FLAG
+    assert_checksums_valid(out)
+    data = int_packet(160, rng, rhc=0, zero_udp_checksum=True)
+    out, _ = process(data, metadata(), config(), 0)
+    assert be16(out, 40) == 0
+
+
+def test_unsupported_pass_unchanged():
+    rng = make_rng(6)
+    cases = [dict(bitmap=FULL_BITMAP | 0x0040), dict(bitmap=0xFF00 | 0x0001),
+             dict(hop_ml=11), dict(bitmap=0x0000, hop_ml=0), dict(shim_length=3),
+             dict(total_length=65535 - 47)]
+    for case in cases:
+        data = int_packet(200, rng, **case)
+        out, header = process(data, metadata(), config(), 0)
+        assert header.kind == UNSUPPORTED, case
+        assert out == data
+    data = int_packet(76, rng, ihl=10)
+    assert len(data) < 78
+    out, header = process(data, metadata(), config(), 0)
+    assert header.kind == UNSUPPORTED and out == data
+
+
+def test_not_int_pass_unchanged():
+    rng = make_rng(7)
+    cfg = config()
+    cases = [dict(ethertype=0x0806), dict(ethertype=0x86DD), dict(protocol=6),
+             dict(flags_fragment=0x2000), dict(flags_fragment=0x0010), dict(udp_port=0x1235),
+             dict(shim_type=2), dict(md_version=1)]
+    for case in cases:
+        data = int_packet(200, rng, **case)
+        out, header = process(data, metadata(), cfg, 0)
+        assert header.kind == PASS, case
+        assert out == data
+    data = int_packet(200, rng)
+    cfg.insert_enable[2] = False
+    assert process(data, metadata(), cfg, 2)[1].kind == PASS
+    cfg.int_udp_port = 0
+    assert process(int_packet(200, rng, udp_port=0), metadata(), cfg, 0)[1].kind == PASS
+    data = plain_packet(64, rng)
+    assert process(data, metadata(), config(), 0) == (data, process(data, metadata(), config(), 0)[1])
+
+
+def test_packing_round_trip_and_rule():
+    rng = make_rng(8)
+    packets = [(bytes(rng.getrandbits(8) for _ in range(length)), length % 3 == 0)
+               for length in (60, 129, 145, 177, 193, 64, 65, 248, 1566)]
+    beats = pack(packets)
+    found, errors = check_packing(beats)
+    assert errors == []
+    assert found == packets
+    assert any(beat["sop"] and beat["sop_segment"] == 3 for beat in beats)
+
+    # a start one segment late is caught
+    late = [dict(beat) for beat in beats]
+    for beat in late:
+        if beat["sop"] and beat["eop"] and beat["sop_segment"] < 3:
+            beat["sop_segment"] += 1
+            break
+    assert check_packing(late)[1]
+
+
+def test_counters():
+    rng = make_rng(9)
+    counters = Counters()
+    for rhc, error in ((3, False), (0, True), (4, False)):
+        data = int_packet(140, rng, rhc=rhc)
+        out, header = process(data, metadata(), config(), 0)
+        counters.count(header, len(out), error)
+    assert (counters.rx_packets, counters.inserted, counters.hop_exceeded, counters.errored) == (3, 2, 1, 1)
+    assert counters.tx_bytes == 140 * 3 + 2 * 48
+
+
+if __name__ == "__main__":
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    for test in tests:
+        test()
+        print(f"{test.__name__} passed")
+    print(f"{len(tests)} tests passed")
