@@ -33,9 +33,13 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# The one gate cell allowed drives about six registers by itself, which gave
+# the slice 1,542 gates. Sets of under 8 bits keep their multiplexers, and up
+# to 16 registers hang on one gate, with any buffering behind it left to the
+# clock tree.
 set clock_gate [setting SYNTH_CLOCK_GATE]
 if {$clock_gate ne ""} {
-    set_clock_gating -cells $clock_gate
+    set_clock_gating -cells $clock_gate -min_bits 8 -max_bits 16
 }
 set_thread_count [setting SYNTH_THREADS 4]
 
