@@ -22,6 +22,7 @@ module hdr_parser
   output logic         desc_int,
   output pkt_desc_t    desc,
   input  logic         desc_ready,
+  output logic [3:0]   headers_held,
 
   output logic         count_unsupported
 );
@@ -42,6 +43,7 @@ module hdr_parser
   logic         second_beat;
   logic         single_pending;
   logic         parse;
+  logic [3:0]   queue_entries;
 
   logic         vlan_tag;
   logic [95:0]  ip_header;
@@ -85,6 +87,10 @@ module hdr_parser
   end
 
   assign parse = (beat_valid & second_beat) | single_pending;
+
+  // Headers that may still take a queue entry: those queued and the one
+  // being parsed
+  assign headers_held = queue_entries + 4'(second_beat | single_pending);
 
   // IPv4 header of the first beat. Every packet is 60 bytes or more, so
   // these bytes always belong to it.
@@ -181,7 +187,7 @@ module hdr_parser
     parsed.udp_length   = {window[2], window[3]};
     parsed.udp_checksum = {window[4], window[5]};
     parsed.shim_length  = window[7];
-    parsed.md_flags     = window[10];
+    parsed.e_flag       = window[10][E_FLAG_BIT];
     parsed.hop_count    = window[13];
   end
 
@@ -195,7 +201,7 @@ module hdr_parser
 
   // Waiting for metadata
   desc_queue #(
-    .DEPTH (8)
+    .DEPTH (HEADER_DEPTH)
   ) u_desc_queue (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -205,7 +211,8 @@ module hdr_parser
     .pop_valid  (desc_valid),
     .pop_int    (desc_int),
     .pop_desc   (desc),
-    .pop_ready  (desc_ready)
+    .pop_ready  (desc_ready),
+    .entries    (queue_entries)
   );
 
 endmodule

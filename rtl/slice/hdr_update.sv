@@ -8,6 +8,7 @@ module hdr_update
   import int_slice_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst_n,
 
   input  logic        first_load,
   input  logic        desc_int,
@@ -16,12 +17,11 @@ module hdr_update
   input  logic        second_load,
   input  logic [41:0] stage_record_sum,
 
-  output pkt_ctx_t    ctx
-);
+  output pkt_ctx_t    ctx,
 
-  // The interface document places the E flag at bit 6 of the INT-MD
-  // header's first byte, and the testbench follows that document.
-  localparam int E_FLAG_BIT = 6;
+  output logic        count_inserted,
+  output logic        count_hop_exceeded
+);
 
   logic        insert;
   logic        set_e;
@@ -34,14 +34,12 @@ module hdr_update
   logic [15:0] udp_length;
   logic [15:0] udp_partial;
   logic [7:0]  shim_length;
-  logic [7:0]  md_flags;
   logic [7:0]  hop_count;
 
   logic [15:0] ip_length_next;
   logic [15:0] udp_length_next;
   logic [7:0]  shim_length_next;
   logic [7:0]  hop_count_next;
-  logic [7:0]  md_flags_next;
   logic [15:0] ip_sum;
   logic [15:0] udp_sum;
   logic [15:0] udp_checksum;
@@ -59,7 +57,6 @@ module hdr_update
   assign udp_length_next  = desc.udp_length + {10'd0, desc.words, 2'd0};
   assign shim_length_next = desc.shim_length + {4'd0, desc.words};
   assign hop_count_next   = desc.hop_count - 8'd1;
-  assign md_flags_next    = desc.md_flags | 8'(1 << E_FLAG_BIT);
 
   // IPv4 header checksum
   always_comb begin
@@ -74,7 +71,10 @@ module hdr_update
     logic [21:0] total;
     total = {6'd0, ~desc.udp_checksum};
     if (desc.set_e) begin
-      total = total + {6'd0, ~{desc.md_flags, 8'd0}} + {6'd0, md_flags_next, 8'd0};
+      // m' - m of the flag word, zero when the flag was already set
+      if (!desc.e_flag) begin
+        total = total + {6'd0, 8'(1 << E_FLAG_BIT), 8'd0};
+      end
     end else begin
       total = total + {6'd0, ~desc.udp_length} + {6'd0, udp_length_next}
                     + {6'd0, ~desc.udp_length} + {6'd0, udp_length_next}
@@ -99,14 +99,12 @@ module hdr_update
         ip_checksum <= desc.ip_checksum;
         udp_length  <= desc.udp_length;
         shim_length <= desc.shim_length;
-        md_flags    <= md_flags_next;
         hop_count   <= desc.hop_count;
       end else begin
         ip_length   <= ip_length_next;
         ip_checksum <= ~ip_sum;
         udp_length  <= udp_length_next;
         shim_length <= shim_length_next;
-        md_flags    <= desc.md_flags;
         hop_count   <= hop_count_next;
       end
     end
@@ -140,7 +138,6 @@ module hdr_update
     next_ctx.udp_length   = udp_length;
     next_ctx.udp_checksum = udp_checksum;
     next_ctx.shim_length  = shim_length;
-    next_ctx.md_flags     = md_flags;
     next_ctx.hop_count    = hop_count;
   end
 
@@ -148,6 +145,17 @@ module hdr_update
   always_ff @(posedge clk) begin
     if (second_load) begin
       ctx <= next_ctx;
+    end
+  end
+
+  // Counter events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_inserted     <= 1'b0;
+      count_hop_exceeded <= 1'b0;
+    end else begin
+      count_inserted     <= second_load & insert;
+      count_hop_exceeded <= second_load & set_e;
     end
   end
 

@@ -77,6 +77,8 @@ module int_slice
   logic                       desc_int;
   pkt_desc_t                  desc;
   logic                       desc_ready;
+  logic [3:0]                 headers_held;
+  logic                       header_leaving;
 
   logic                       md_head_valid;
   logic [175:0]               md_head;
@@ -122,22 +124,24 @@ module int_slice
 
   // Input half
   pkt_in_stage u_pkt_in_stage (
-    .clk           (clk_core),
-    .rst_n         (rst_n),
-    .pkt_in_data   (pkt_in_data),
-    .pkt_in_valid  (pkt_in_valid),
-    .pkt_in_eop    (pkt_in_eop),
-    .pkt_in_empty  (pkt_in_empty),
-    .pkt_in_error  (pkt_in_error),
-    .pkt_in_credit (pkt_in_credit),
-    .pkt_in_link   (pkt_in_link),
-    .ring_freed    (ring_freed),
-    .wr_valid      (wr_valid),
-    .wr_data       (wr_data),
-    .wr_eop        (wr_eop),
-    .wr_empty      (wr_empty),
-    .wr_error      (wr_error),
-    .overflow      (overflow)
+    .clk            (clk_core),
+    .rst_n          (rst_n),
+    .pkt_in_data    (pkt_in_data),
+    .pkt_in_valid   (pkt_in_valid),
+    .pkt_in_eop     (pkt_in_eop),
+    .pkt_in_empty   (pkt_in_empty),
+    .pkt_in_error   (pkt_in_error),
+    .pkt_in_credit  (pkt_in_credit),
+    .pkt_in_link    (pkt_in_link),
+    .ring_freed     (ring_freed),
+    .headers_held   (headers_held),
+    .header_leaving (header_leaving),
+    .wr_valid       (wr_valid),
+    .wr_data        (wr_data),
+    .wr_eop         (wr_eop),
+    .wr_empty       (wr_empty),
+    .wr_error       (wr_error),
+    .overflow       (overflow)
   );
 
   hdr_parser u_hdr_parser (
@@ -153,8 +157,11 @@ module int_slice
     .desc_int          (desc_int),
     .desc              (desc),
     .desc_ready        (desc_ready),
+    .headers_held      (headers_held),
     .count_unsupported (count_unsupported)
   );
+
+  assign header_leaving = desc_valid & desc_int & desc_ready;
 
   md_queue u_md_queue (
     .clk        (clk_core),
@@ -171,7 +178,6 @@ module int_slice
     .clk                (clk_core),
     .rst_n              (rst_n),
     .desc_valid         (desc_valid),
-    .desc_int           (desc_int),
     .desc               (desc),
     .desc_ready         (desc_ready),
     .md_valid           (md_head_valid),
@@ -187,19 +193,20 @@ module int_slice
     .stage_record_sum   (stage_record_sum),
     .ctx_valid          (ctx_valid),
     .ctx_ready          (ctx_ready),
-    .ctx_record         (ctx_record),
-    .count_inserted     (count_inserted),
-    .count_hop_exceeded (count_hop_exceeded)
+    .ctx_record         (ctx_record)
   );
 
   hdr_update u_hdr_update (
-    .clk              (clk_core),
-    .first_load       (first_load),
-    .desc_int         (desc_int),
-    .desc             (desc),
-    .second_load      (second_load),
-    .stage_record_sum (stage_record_sum),
-    .ctx              (ctx)
+    .clk                (clk_core),
+    .rst_n              (rst_n),
+    .first_load         (first_load),
+    .desc_int           (desc_int),
+    .desc               (desc),
+    .second_load        (second_load),
+    .stage_record_sum   (stage_record_sum),
+    .ctx                (ctx),
+    .count_inserted     (count_inserted),
+    .count_hop_exceeded (count_hop_exceeded)
   );
 
   // Output half

@@ -7,8 +7,15 @@ package int_slice_pkg;
   localparam int BEAT_BYTES = 64;
   localparam int RING_DEPTH = 64;
 
+  // Parsed headers waiting for the merge, which also bounds the credits out
+  localparam int HEADER_DEPTH = 8;
+
+  // E flag in the first byte of the INT-MD header, after the version and D
+  localparam int E_FLAG_BIT = 2;
+
   // Per-packet context, one for every packet in ring order. The header
-  // fields hold the values to write when insert or set_e is set.
+  // fields hold the values to write when insert or set_e is set. The merge
+  // sets the E flag in the packet's own byte.
   typedef struct packed {
     logic        insert;
     logic        set_e;
@@ -21,7 +28,6 @@ package int_slice_pkg;
     logic [15:0] udp_length;
     logic [15:0] udp_checksum;
     logic [7:0]  shim_length;
-    logic [7:0]  md_flags;
     logic [7:0]  hop_count;
   } pkt_ctx_t;
 
@@ -39,7 +45,7 @@ package int_slice_pkg;
     logic [15:0] udp_length;
     logic [15:0] udp_checksum;
     logic [7:0]  shim_length;
-    logic [7:0]  md_flags;
+    logic        e_flag;
     logic [7:0]  hop_count;
   } pkt_desc_t;
 

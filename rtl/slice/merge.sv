@@ -145,8 +145,8 @@ module merge
           patched[32*i+8 +: 8] = current_ctx.udp_checksum[7:0];
           patched[32*i+24 +: 8] = current_ctx.shim_length;
         end
-        if (word == udp_word + 5'd3) begin
-          patched[32*i+16 +: 8] = current_ctx.md_flags;
+        if (word == udp_word + 5'd3 && current_ctx.set_e) begin
+          patched[32*i+16 +: 8] = rd_data[32*i+16 +: 8] | 8'(1 << E_FLAG_BIT);
         end
         if (word == udp_word + 5'd4) begin
           patched[32*i+8 +: 8] = current_ctx.hop_count;
@@ -267,8 +267,11 @@ module merge
     end
   end
 
+  // The rotated words load whenever stage two advances, taken beat or not.
+  // Stage two ignores them without plan_take, and their clock gates then
+  // hang on the ready flop instead of the late take.
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (out_ready) begin
       head_words <= rotate_words(patched, {head_shift, 2'b00});
       record_words <= rotate_words(record_image, record_shift);
       tail_words <= rotate_words(rd_data, tail_shift);

@@ -1,8 +1,9 @@
 // Packet input register at the west pins, credit return and link state.
-// Every beat is captured right at the pins and written to the ring in the
-// next cycle unless the ring is full. We count ring occupancy ourselves
-// (beats written minus beats freed) and return one credit per freed beat
-// after the 64 initial ones, so a credit is never lost when both meet.
+// Every beat is captured at the pins and written to the ring in the next
+// cycle. A credit goes out only while the ring has room for it and while the
+// credits out plus the headers that the parser still holds stay within the
+// descriptor queue, because every credit may bring the first beat of a new
+// INT packet.
 module pkt_in_stage
   import int_slice_pkg::*;
 (
@@ -18,6 +19,8 @@ module pkt_in_stage
   output logic         pkt_in_link,
 
   input  logic         ring_freed,
+  input  logic [3:0]   headers_held,
+  input  logic         header_leaving,
 
   output logic         wr_valid,
   output logic [511:0] wr_data,
@@ -29,10 +32,11 @@ module pkt_in_stage
 
   logic       link;
   logic       beat_valid;
-  logic       ring_full;
   logic [6:0] occupancy;
-  logic [6:0] occupancy_next;
-  logic [6:0] credits_owed;
+  logic [3:0] credits_out;
+  logic [4:0] window;
+  logic       ring_room;
+  logic       header_room;
   logic       credit_send;
 
   // Link state
@@ -62,38 +66,32 @@ module pkt_in_stage
     end
   end
 
+  // A beat sent without a credit is a protocol error and is dropped
+  assign wr_valid = beat_valid & (credits_out != 4'd0);
+  assign overflow = beat_valid & (credits_out == 4'd0);
+
   // Ring occupancy
-  assign wr_valid = beat_valid & ~ring_full;
-  assign overflow = beat_valid & ring_full;
-
-  always_comb begin
-    occupancy_next = occupancy;
-    if (wr_valid && !ring_freed) begin
-      occupancy_next = occupancy + 7'd1;
-    end else if (!wr_valid && ring_freed) begin
-      occupancy_next = occupancy - 7'd1;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= 7'd0;
-      ring_full <= 1'b0;
     end else begin
-      occupancy <= occupancy_next;
-      ring_full <= (occupancy_next == 7'(RING_DEPTH));
+      occupancy <= occupancy + 7'(wr_valid) - 7'(ring_freed);
     end
   end
 
-  // Credit return
-  assign credit_send = link & (credits_owed != 7'd0);
+  // Credit return. The header bound uses the registered count, but a header
+  // that leaves the queue in this cycle frees its slot at once.
+  assign window      = 5'(credits_out) + 5'(headers_held) - 5'(header_leaving);
+  assign ring_room   = occupancy + 7'(credits_out) < 7'(RING_DEPTH);
+  assign header_room = window < 5'(HEADER_DEPTH);
+  assign credit_send = link & ring_room & header_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits_owed  <= 7'(RING_DEPTH);
+      credits_out   <= 4'd0;
       pkt_in_credit <= 1'b0;
     end else begin
-      credits_owed  <= credits_owed + {6'd0, ring_freed} - {6'd0, credit_send};
+      credits_out   <= credits_out + 4'(credit_send) - 4'(wr_valid);
       pkt_in_credit <= credit_send;
     end
   end

@@ -22,12 +22,13 @@ module pkt_out_stage (
 );
 
   localparam int FLAG_BITS = 11;
+  localparam int LANES = 16;
 
   logic [511:0]         entry_data [2];
   logic [FLAG_BITS-1:0] entry_flags [2];
   logic [1:0]           count;
   logic [1:0]           count_next;
-  logic                 head;
+  logic [LANES:0]       head;
   logic                 tail;
   logic                 push;
   logic                 pop;
@@ -60,7 +61,7 @@ module pkt_out_stage (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       count <= '0;
-      head <= 1'b0;
+      head <= '0;
       tail <= 1'b0;
       in_ready <= 1'b0;
       pkt_out_valid <= 1'b0;
@@ -71,7 +72,7 @@ module pkt_out_stage (
         tail <= !tail;
       end
       if (pop) begin
-        head <= !head;
+        head <= ~head;
       end
       in_ready <= count_next != 2'd2;
       pkt_out_valid <= count_next != 2'd0;
@@ -87,7 +88,13 @@ module pkt_out_stage (
     end
   end
 
-  assign pkt_out_data = entry_data[head];
-  assign {pkt_out_sop, pkt_out_sop_segment, pkt_out_eop, pkt_out_eop_byte, pkt_out_error} = entry_flags[head];
+  // The read select is kept in one copy for each 32-bit lane of the pins and
+  // one for the flags. A single flop drove 523 multiplexers through a deep
+  // buffer tree, which was the latest path to the east pins.
+  for (genvar k = 0; k < LANES; k++) begin : gen_lane
+    assign pkt_out_data[32*k +: 32] = entry_data[head[k]][32*k +: 32];
+  end
+
+  assign {pkt_out_sop, pkt_out_sop_segment, pkt_out_eop, pkt_out_eop_byte, pkt_out_error} = entry_flags[head[LANES]];
 
 endmodule

@@ -10,7 +10,6 @@ module record_builder
   input  logic                         rst_n,
 
   input  logic                         desc_valid,
-  input  logic                         desc_int,
   input  pkt_desc_t                    desc,
   output logic                         desc_ready,
 
@@ -30,10 +29,7 @@ module record_builder
 
   output logic                         ctx_valid,
   input  logic                         ctx_ready,
-  output logic [RECORD_WORDS*32-1:0]   ctx_record,
-
-  output logic                         count_inserted,
-  output logic                         count_hop_exceeded
+  output logic [RECORD_WORDS*32-1:0]   ctx_record
 );
 
   localparam int FIELDS = 12;
@@ -44,8 +40,6 @@ module record_builder
   logic [31:0]                port_id_l2;
   logic [31:0]                util;
   logic                       stage_valid;
-  logic                       stage_insert;
-  logic                       stage_set_e;
   logic [RECORD_WORDS*32-1:0] stage_record;
 
   logic [FIELDS-1:0]          present;
@@ -186,8 +180,6 @@ module record_builder
   // First stage
   always_ff @(posedge clk) begin
     if (first_load) begin
-      stage_insert      <= desc_int & ~desc.set_e;
-      stage_set_e       <= desc_int & desc.set_e;
       stage_record      <= record;
       stage_record_sum  <= record_sum;
     end
@@ -197,17 +189,6 @@ module record_builder
   always_ff @(posedge clk) begin
     if (second_load) begin
       ctx_record <= stage_record;
-    end
-  end
-
-  // Counter events
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count_inserted     <= 1'b0;
-      count_hop_exceeded <= 1'b0;
-    end else begin
-      count_inserted     <= second_load & stage_insert;
-      count_hop_exceeded <= second_load & stage_set_e;
     end
   end
 
