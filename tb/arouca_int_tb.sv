@@ -686,7 +686,7 @@ module arouca_int_tb;
   endfunction
 
   // Scoreboard
-  function automatic string hex_bytes(const ref byte unsigned data [$], input int from, input int count);
+  function automatic string hex_bytes(input byte unsigned data [$], input int from, input int count);
     string text;
     text = "";
     for (int i = from; i < from + count && i < data.size(); i++)
