@@ -349,7 +349,10 @@ in network order:
 The egress timestamp is the block's timestamp in nanoseconds at the cycle in
 which the record is built, after both the packet's first beats and its
 metadata are in the slice and before its first output beat.
-``RECORD_WORDS`` is 12, so every combination of bits 0 to 8 is served.
+``RECORD_WORDS`` is 9, so a record of at most 9 words is inserted (for
+example bits 0 to 5 and 7: node ID, level 1 ports, hop latency, queue,
+ingress and egress timestamps and utilization). A bitmap whose words add up
+to more than 9 makes the packet unsupported.
 
 Header update on insertion, with R the record length in bytes (4 x words):
 
@@ -501,7 +504,7 @@ Port n's registers start at 0x0100 + 0x40 x n.
      - ``OVERFLOW``
      - RC
      - 0
-     - Beats dropped because the ring was full.
+     - Beats dropped because they arrived with no credit out.
 
 Counters count events in ``clk_core``, wrap, and are cleared by the core
 reset and by a write of any value to their first word. When a clear and an

@@ -127,16 +127,17 @@ Throughput
 
 A 400GbE port delivers (L + 20) bytes per packet at 50 GB/s, which is
 (L + 20) / 47.06 cycles of 941 ps for a packet of L bytes. The output moves 64
-bytes a cycle, and with packing at 16-byte segments a packet with a 12-word
-record takes (L + 48) / 64 cycles, rounded up to a quarter. At 128 bytes that
-is 2.75 cycles against 3.14 available, and the margin grows with length. Without
-packing, a 145-byte packet would take 4 cycles against 3.51 (361 Gb/s), which
-is why the output is packed. A packet can start in any of the four segments,
-so the merge rotates the body by the record length plus four words per
-segment, rotates the record by the stack head plus the same offset, and
-carries up to 24 words (a packet starting in segment 3 with a 12-word record)
-into the next beat. The merge stalls the ring read only when the carry holds
-a whole beat.
+bytes a cycle, and with packing at 16-byte segments a packet with an R-byte
+record takes (L + R) / 64 cycles, rounded up to a quarter. With the plan's
+12-word record (48 bytes) that is 2.75 cycles at 128 bytes against 3.14
+available, and the margin grows with length. Without packing, a 145-byte
+packet would take 4 cycles against 3.51 (361 Gb/s), which is why the output
+is packed. A packet can start in any of the four segments, so the merge
+rotates the body by the record length plus four words per segment, rotates the
+record by the stack head plus the same offset, and carries the displaced words
+into the next beat (up to 24 words for a packet starting in segment 3 with a
+12-word record, 21 with the 9-word records of the chosen ``RECORD_WORDS``).
+The merge stalls the ring read only when the carry holds a whole beat.
 
 Clocks
 ------
@@ -379,7 +380,8 @@ Sizes and the ECO allowance
    * - Item
      - Budget
    * - Slice cells
-     - 26,000 (the slice's limit allows 52,000)
+     - 26,000 estimated, about 32,600 at the first synthesis with
+       ``RECORD_WORDS`` = 9 (the slice's limit allows 52,000)
    * - Top's own logic
      - 12,000 cells
    * - Top instances, base
@@ -403,7 +405,11 @@ of both revisions pass, so that the ECO leaves them in place and only adds
 repeaters, and track the top's instance count from the first placement.
 
 ``RECORD_WORDS`` sets the record's longest length and moves the slice's size
-the most. It starts at 12, which serves every combination of the nine
-supported bitmap bits. The first synthesis of each level decides it, within 9
-to 12, as the value that comes nearest 26,000 cells per slice without cutting
-function. The counts and the choice are in the run records.
+the most. It started at 12, which serves every combination of the nine
+supported bitmap bits, and is set within 9 to 12 to the value whose slice
+comes nearest 26,000 cells. No value reaches it: the slice synthesized to
+33,654 cells at 12, 33,171 at 11, 32,984 at 10 and 32,559 at 9 (means of
+three synthesis runs), about 370 cells a word. ``RECORD_WORDS`` is therefore
+9. Bitmaps of up to 9 words are served, and longer ones pass unchanged as
+unsupported. The sustained workload uses 9-word records, the longest the
+slice inserts. The run records hold the counts.

@@ -2,7 +2,7 @@
 package int_slice_pkg;
 
   // Longest record in 32-bit words (9 to 12)
-  localparam int RECORD_WORDS = 12;
+  localparam int RECORD_WORDS = 9;
 
   localparam int BEAT_BYTES = 64;
   localparam int RING_DEPTH = 64;
