@@ -530,11 +530,16 @@ Time of day
      - in
      - Load ``tod_time`` into the block's timestamp.
 
-A load that is taken at a ``clk_tod`` edge reaches the timestamp in every
-slice one ``clk_tod`` cycle and three to four core cycles later, with its
-fraction cleared. The crossing delay is not compensated. Loads closer together
-than 8 ``clk_tod`` cycles may be merged into the later one, and each load taken
-counts once in ``TOD_LOADS``. Between loads the timestamp advances by
+A load that is taken at a ``clk_tod`` edge while the crossing is idle reaches
+the timestamp in every slice one ``clk_tod`` cycle and three to four core
+cycles later, with its fraction cleared. The crossing delay is not
+compensated. The crossing is a request and acknowledge handshake that takes
+about 4 ``clk_tod`` cycles, so a load taken while an earlier one is still
+crossing waits for it and lands up to 4 ``clk_tod`` cycles later than it would
+on an idle crossing. Loads that wait together are merged into the latest, and
+each load taken counts once in ``TOD_LOADS``. Time-of-day sources load far
+less often than this (typically once a second), so the wait costs nothing in
+practice. Between loads the timestamp advances by
 ``TS_INCREMENT`` every core cycle. Every slice sees the same timestamp value
 in the same cycle.
 
