@@ -81,7 +81,8 @@
       "+test=reset_axi",
       "+test=resets",
       "+test=tod",
-      "+test=tod_resets"
+      "+test=tod_resets",
+      "+test=tod_merge"
     ]
   },
   "spec": "doc/specification.rst",

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field
 
-RECORD_WORDS = 12
+RECORD_WORDS = 9
 E_FLAG = 0x04
 BEAT_BYTES = 64
 SEGMENT_BYTES = 16

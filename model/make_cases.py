@@ -6,7 +6,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from int_model import INSERTED, HOP_EXCEEDED, PASS, UNSUPPORTED, Config, Metadata, be16, process
+from int_model import (INSERTED, HOP_EXCEEDED, PASS, UNSUPPORTED, Config, Metadata, be16, process,
+                       record_words)
 from packets import int_packet, make_rng, plain_packet
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -84,6 +85,11 @@ def cases(rng):
         yield f"bitmap bit {bit}", None, int_packet(
             128, rng, bitmap=FIXED_BITMAP | 1 << (15 - bit), hop_ml=8), False, None
     yield "hop ml mismatch", None, int_packet(128, rng, bitmap=FIXED_BITMAP, hop_ml=9), False, None
+    for bitmap in (0xDE80, 0xFE80, 0xFF80):
+        yield f"record of {record_words(bitmap)} words", None, int_packet(
+            150 + bitmap % 7, rng, bitmap=bitmap), False, None
+    yield "record of 10 words, vlan", None, int_packet(
+        190, rng, vlan=True, ihl=7, bitmap=0xDE80), False, None
     yield "empty bitmap", None, int_packet(128, rng, bitmap=0, hop_ml=0), False, None
     yield "shim length 3", None, int_packet(128, rng, bitmap=FIXED_BITMAP, shim_length=3), False, None
     yield "total length over", None, int_packet(
@@ -91,6 +97,13 @@ def cases(rng):
     yield "total length at limit", None, int_packet(
         128, rng, bitmap=FIXED_BITMAP, total_length=65535 - 32), False, None
     yield "shorter than stack head", None, int_packet(76, rng, ihl=10, bitmap=FIXED_BITMAP), False, None
+    # packets that end right after the bitmap, the last field the decision reads
+    for extra, name in ((0, "ends at the bitmap"), (1, "ends a byte past the bitmap")):
+        yield name, None, int_packet(72 + extra, rng, ihl=10, bitmap=FIXED_BITMAP), False, None
+        yield f"{name}, vlan ihl 15", None, int_packet(
+            96 + extra, rng, vlan=True, ihl=15, bitmap=FIXED_BITMAP), False, None
+    yield "ends at the bitmap, rhc zero", None, int_packet(
+        72, rng, ihl=10, rhc=0, bitmap=FIXED_BITMAP), False, None
     yield "zero udp checksum", None, int_packet(
         150, rng, bitmap=FIXED_BITMAP, zero_udp_checksum=True), False, None
     yield "checksum comes out zero", None, int_packet(170, rng, bitmap=0x1000), False, "zero"

@@ -5,7 +5,7 @@ import random
 from int_model import ipv4_checksum, put16, record_words, udp_checksum
 
 
-def int_packet(length, rng, udp_port=0x1234, vlan=False, ihl=5, bitmap=0xFF80,
+def int_packet(length, rng, udp_port=0x1234, vlan=False, ihl=5, bitmap=0xFD00,
                hop_ml=None, rhc=5, shim_type=1, md_version=2, shim_length=None,
                ethertype=0x0800, protocol=17, flags_fragment=0x4000,
                total_length=None, zero_udp_checksum=False, e_flag=False):

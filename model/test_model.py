@@ -5,12 +5,14 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from int_model import (E_FLAG, HOP_EXCEEDED, INSERTED, PASS, UNSUPPORTED, Config, Counters,
-                       Metadata, be16, check_packing, ipv4_checksum, pack, process,
+from int_model import (E_FLAG, HOP_EXCEEDED, INSERTED, PASS, RECORD_WORDS, UNSUPPORTED, Config,
+                       Counters, Metadata, be16, check_packing, ipv4_checksum, pack, process,
                        record_words, udp_checksum)
 from packets import int_packet, make_rng, plain_packet
 
-FULL_BITMAP = 0xFF80
+# bits 0 to 5 and 7, the longest record that is inserted
+LONGEST_BITMAP = 0xFD00
+ALL_BITS_BITMAP = 0xFF80
 
 
 def config():
@@ -41,35 +43,44 @@ def test_ipv4_checksum_known_header():
     assert ipv4_checksum(bytes(14) + header, 14) == 0xB861
 
 
-def test_insert_full_record():
+def test_insert_longest_record():
     rng = make_rng(1)
     cfg = config()
-    data = int_packet(200, rng, bitmap=FULL_BITMAP)
+    data = int_packet(200, rng, bitmap=LONGEST_BITMAP)
     assert_checksums_valid(data)
     egress = 0x0000_0123_4567_9F00
     out, header = process(data, metadata(), cfg, 3, egress_ts=egress, tx_util=0x1000)
     assert header.kind == INSERTED
-    assert header.words == 12
-    assert len(out) == 248
+    assert header.words == RECORD_WORDS == 9
+    assert len(out) == 236
     assert_checksums_valid(out)
     ip, udp, shim, md_header = 14, 34, 42, 46
-    assert be16(out, ip + 2) == be16(data, ip + 2) + 48
-    assert be16(out, udp + 4) == be16(data, udp + 4) + 48
-    assert out[shim + 1] == data[shim + 1] + 12
+    assert be16(out, ip + 2) == be16(data, ip + 2) + 36
+    assert be16(out, udp + 4) == be16(data, udp + 4) + 36
+    assert out[shim + 1] == data[shim + 1] + 9
     assert out[md_header + 3] == data[md_header + 3] - 1
     assert out[:58] != data[:58]
-    assert out[58 + 48:] == data[58:]
+    assert out[58 + 36:] == data[58:]
 
     # record words in bit order
-    words = [int.from_bytes(out[58 + 4 * i:62 + 4 * i], "big") for i in range(12)]
+    words = [int.from_bytes(out[58 + 4 * i:62 + 4 * i], "big") for i in range(9)]
     md = metadata()
     assert words == [cfg.node_id, md.ingress_port_l1 << 16 | cfg.port_id_l1[3],
                      (egress - md.ingress_ts) & 0xFFFFFFFF,
                      md.queue_id << 24 | md.queue_occupancy,
                      md.ingress_ts >> 32, md.ingress_ts & 0xFFFFFFFF,
                      egress >> 32, egress & 0xFFFFFFFF,
-                     md.ingress_port_l2, cfg.port_id_l2[3], 0x1000,
-                     md.buffer_id << 24 | md.buffer_occupancy]
+                     0x1000]
+
+
+def test_records_over_nine_words_pass_unchanged():
+    rng = make_rng(10)
+    for bitmap, words in ((0xDE80, 10), (0xFE80, 11), (ALL_BITS_BITMAP, 12)):
+        data = int_packet(200, rng, bitmap=bitmap)
+        out, header = process(data, metadata(), config(), 1, egress_ts=7, tx_util=9)
+        assert header.words == words
+        assert header.kind == UNSUPPORTED and header.reason == "record length"
+        assert out == data
 
 
 def test_every_record_length_vlan_and_ihl():
@@ -82,6 +93,9 @@ def test_every_record_length_vlan_and_ihl():
             data = int_packet(130 + bits % 64, rng, bitmap=bitmap, vlan=vlan, ihl=ihl)
             out, header = process(data, metadata(bits), cfg, bits % 8,
                                   egress_ts=rng.getrandbits(64), tx_util=rng.getrandbits(20))
+            if record_words(bitmap) > RECORD_WORDS:
+                assert header.kind == UNSUPPORTED and out == data
+                continue
             assert header.kind == INSERTED
             assert header.head == 14 + 4 * vlan + 4 * ihl + 24
             assert header.head % 4 == 2
@@ -129,9 +143,9 @@ def test_hop_count_exceeded_sets_e_flag():
 
 def test_unsupported_pass_unchanged():
     rng = make_rng(6)
-    cases = [dict(bitmap=FULL_BITMAP | 0x0040), dict(bitmap=0xFF00 | 0x0001),
+    cases = [dict(bitmap=LONGEST_BITMAP | 0x0040), dict(bitmap=0xFD00 | 0x0001),
              dict(hop_ml=11), dict(bitmap=0x0000, hop_ml=0), dict(shim_length=3),
-             dict(total_length=65535 - 47)]
+             dict(total_length=65535 - 35), dict(bitmap=ALL_BITS_BITMAP)]
     for case in cases:
         data = int_packet(200, rng, **case)
         out, header = process(data, metadata(), config(), 0)
@@ -190,7 +204,7 @@ def test_counters():
         out, header = process(data, metadata(), config(), 0)
         counters.count(header, len(out), error)
     assert (counters.rx_packets, counters.inserted, counters.hop_exceeded, counters.errored) == (3, 2, 1, 1)
-    assert counters.tx_bytes == 140 * 3 + 2 * 48
+    assert counters.tx_bytes == 140 * 3 + 2 * 36
 
 
 if __name__ == "__main__":

@@ -343,6 +343,9 @@ module arouca_int_tb;
   int     beat_index [8];
   int     md_index [8];
   int     credits [8];
+  int     credit_delay [8];
+  longint late_credits [8][$];
+  longint overflow_release [8];
   bit     link_seen [8];
   int     link_falls [8];
   int     link_rises [8];
@@ -415,6 +418,7 @@ module arouca_int_tb;
   longint ts_anchor_cycle;
   real    ts_step_ns;
   real    ts_tolerance_ns;
+  real    ts_wait_ns = 0;
   bit     ts_known;
 
   function automatic real ts_at(longint at_cycle);
@@ -456,6 +460,7 @@ module arouca_int_tb;
     in_packet[p] = 0;
     pending[p] = 0;
     credits[p] = 0;
+    late_credits[p].delete();
     link_falls[p]++;
     reset_port_counts(p);
   endfunction
@@ -478,9 +483,14 @@ module arouca_int_tb;
     if (in_credit[p] === 1'b1) begin
       if (!link) begin
         if (judge) fail($sformatf("port %0d: credit returned while the link is low", p));
-      end else
+      end else begin
         credits[p]++;
+        late_credits[p].push_back(cycle);
+      end
     end
+    // a credit seen at edge c first pays for a beat sampled at edge c + credit_delay
+    while (late_credits[p].size() > 0 && late_credits[p][0] + credit_delay[p] - 1 <= cycle)
+      void'(late_credits[p].pop_front());
     if (judge && credits[p] > 64)
       fail($sformatf("port %0d: %0d credits held, more than the ring", p, credits[p]));
 
@@ -488,6 +498,7 @@ module arouca_int_tb;
       if (link_seen[p]) link_fall(p);
       link_seen[p] = 0;
       credits[p] = 0;
+      late_credits[p].delete();
       if (garbage[p] && !rst_core_n) begin
         in_valid[p] <= 1;
         in_data[p] <= {16{$urandom}};
@@ -535,7 +546,8 @@ module arouca_int_tb;
 
     // next beat
     in_valid[p] <= 0;
-    if (send_index[p] < plan[p].size() && plan[p][send_index[p]].overflow && !hold_beats[p]) begin
+    if (send_index[p] < plan[p].size() && plan[p][send_index[p]].overflow && !hold_beats[p]
+        && cycle >= overflow_release[p]) begin
       packet = plan[p][send_index[p]];
       for (int i = 0; i < 64; i++)
         in_data[p][8*i +: 8] <= packet.data[i];
@@ -546,7 +558,7 @@ module arouca_int_tb;
       in_error[p] <= 0;
       return;
     end
-    if (hold_beats[p] || send_index[p] >= plan[p].size() || credits[p] == 0)
+    if (hold_beats[p] || send_index[p] >= plan[p].size() || credits[p] - late_credits[p].size() == 0)
       return;
     if (beat_budget[p] >= 0 && beats_sent[p] >= beat_budget[p])
       return;
@@ -794,7 +806,7 @@ module arouca_int_tb;
       fail($sformatf("%s: hop latency %08x is not egress %016x minus ingress %016x",
                      where, times.hop, times.egress, packet.md[191:128]));
     if (ts_known && (times.has_egress || times.has_hop)) begin
-      low = ts_at(packet.first_in_cycle) - ts_tolerance_ns;
+      low = ts_at(packet.first_in_cycle) - ts_tolerance_ns - ts_wait_ns;
       high = ts_at(packet.first_out_cycle) + ts_tolerance_ns;
       if (low < 0) low = 0;
       low_value = 64'(longint'(low));
@@ -857,6 +869,33 @@ module arouca_int_tb;
     end
   end
 
+  // The master samples the slave at each axi_aclk edge and drives 0.1 ns
+  // later. Verilator let the slave see a value driven at the edge itself
+  // (an address changed after its handshake went to the new address).
+  logic        seen_awready;
+  logic        seen_wready;
+  logic        seen_bvalid;
+  logic [1:0]  seen_bresp;
+  logic        seen_arready;
+  logic        seen_rvalid;
+  logic [31:0] seen_rdata;
+  logic [1:0]  seen_rresp;
+  logic        seen_rst_axi_n;
+
+  task automatic axi_edge();
+    @(posedge axi_aclk);
+    seen_awready = axi_awready;
+    seen_wready = axi_wready;
+    seen_bvalid = axi_bvalid;
+    seen_bresp = axi_bresp;
+    seen_arready = axi_arready;
+    seen_rvalid = axi_rvalid;
+    seen_rdata = axi_rdata;
+    seen_rresp = axi_rresp;
+    seen_rst_axi_n = rst_axi_n;
+    #(0.1);
+  endtask
+
   // AXI4-Lite master on axi_aclk. An access is dropped, with resp 2'bxx,
   // when rst_axi_n falls under it.
   task automatic axi_write(input bit [15:0] address, input bit [31:0] value, output logic [1:0] resp,
@@ -865,7 +904,7 @@ module arouca_int_tb;
     bit data_done;
     int wait_edges;
     resp = 2'bxx;
-    @(posedge axi_aclk);
+    axi_edge();
     axi_awaddr <= address;
     axi_wdata <= value;
     axi_wstrb <= strobe;
@@ -876,50 +915,54 @@ module arouca_int_tb;
     data_done = 0;
     wait_edges = 0;
     forever begin
-      @(posedge axi_aclk);
-      if (!rst_axi_n) begin
+      axi_edge();
+      if (!seen_rst_axi_n) begin
         axi_awvalid <= 0;
         axi_wvalid <= 0;
         return;
       end
       wait_edges++;
-      if (axi_awvalid && axi_awready) begin
+      if (axi_awvalid && seen_awready) begin
         address_done = 1;
         axi_awvalid <= 0;
       end
-      if (axi_wvalid && axi_wready) begin
+      if (axi_wvalid && seen_wready) begin
         data_done = 1;
         axi_wvalid <= 0;
       end
       if (order == 1 && !data_done && !axi_wvalid && wait_edges >= 2) axi_wvalid <= 1;
       if (order == 2 && !address_done && !axi_awvalid && wait_edges >= 2) axi_awvalid <= 1;
-      if (axi_bvalid && axi_bready) begin
+      if (seen_bvalid && axi_bready) begin
         if (!address_done || !data_done)
           fail($sformatf("AXI write %04x: response before the address and data were taken", address));
-        resp = axi_bresp;
+        resp = seen_bresp;
         return;
       end
     end
   endtask
 
+  longint read_address_cycle;
+
   task automatic axi_read(input bit [15:0] address, output logic [31:0] value, output logic [1:0] resp);
     resp = 2'bxx;
     value = 'x;
-    @(posedge axi_aclk);
+    axi_edge();
     axi_araddr <= address;
     axi_arvalid <= 1;
     axi_rready <= 1;
     forever begin
-      @(posedge axi_aclk);
-      if (!rst_axi_n) begin
+      axi_edge();
+      if (!seen_rst_axi_n) begin
         axi_arvalid <= 0;
         return;
       end
-      if (axi_arvalid && axi_arready)
+      if (axi_arvalid && seen_arready) begin
         axi_arvalid <= 0;
-      if (axi_rvalid && axi_rready) begin
-        value = axi_rdata;
-        resp = axi_rresp;
+        read_address_cycle = cycle;
+      end
+      if (seen_rvalid && axi_rready) begin
+        value = seen_rdata;
+        resp = seen_rresp;
         return;
       end
     end
@@ -1069,8 +1112,34 @@ module arouca_int_tb;
       ts_anchor_ns = real'(value);
       ts_anchor_cycle = cycle + longint'(6.4 / period_ns) + 3;
       ts_tolerance_ns = 6.0;
+      ts_wait_ns = 0;
       ts_known = 1;
     end
+  endtask
+
+  // Loads taken `gap` clk_tod edges apart. A load that finds the crossing
+  // busy may land up to 4 clk_tod cycles late, so the timestamp may lag the
+  // last value by that much.
+  task automatic tod_loads_close(bit [63:0] values [$], int gap);
+    @(posedge clk_tod);
+    #(1.0);
+    foreach (values[i]) begin
+      if (i > 0 && gap > 1) begin
+        tod_valid <= 0;
+        repeat (gap - 1) @(posedge clk_tod);
+        #(1.0);
+      end
+      tod_time <= values[i];
+      tod_valid <= 1;
+      @(posedge clk_tod);
+      #(1.0);
+    end
+    tod_valid <= 0;
+    ts_anchor_ns = real'(values[values.size()-1]);
+    ts_anchor_cycle = cycle + longint'(6.4 / period_ns) + 3;
+    ts_tolerance_ns = 6.0;
+    ts_wait_ns = 4 * 6.4;
+    ts_known = 1;
   endtask
 
   // Traffic
@@ -1181,9 +1250,11 @@ module arouca_int_tb;
   end
 
   // Runs
-  // Sustained workload: back-to-back INT packets with 12-word records on every
-  // port, lengths swept, MAC always ready. A probe packet that finds its slice
-  // idle with its metadata waiting opens each length and gives the latency.
+  // Sustained workload: back-to-back INT packets with 9-word records on every
+  // port, lengths swept, MAC always ready. The egress pipeline answers each
+  // credit 3 cycles late, the slowest that still promises full rate. A probe
+  // packet that finds its slice idle with its metadata waiting opens each
+  // length and gives the latency.
   task automatic run_workload();
     int lengths [12] = '{128, 129, 143, 145, 160, 168, 209, 215, 256, 512, 1024, 1518};
     int per_group;
@@ -1199,13 +1270,15 @@ module arouca_int_tb;
       per_group = 40;
     configure(default_config());
     for (int p = 0; p < 8; p++)
+      credit_delay[p] = 3;
+    for (int p = 0; p < 8; p++)
       for (int g = 0; g < 12; g++) begin
-        packet = new_packet(p, lengths[g], 16'hFF80, p % 2 == 1, 5 + (p + g) % 3);
+        packet = new_packet(p, lengths[g], LONGEST_BITMAP, p % 2 == 1, 5 + (p + g) % 3);
         packet.probe = 1;
         packet.wait_idle = 1;
         plan[p].push_back(packet);
         for (int n = 0; n < per_group; n++) begin
-          packet = new_packet(p, lengths[g], 16'hFF80, (p + n) % 2 == 1, 5 + (n + g) % 3);
+          packet = new_packet(p, lengths[g], LONGEST_BITMAP, (p + n) % 2 == 1, 5 + (n + g) % 3);
           packet.group = g;
           plan[p].push_back(packet);
         end
@@ -1241,13 +1314,15 @@ module arouca_int_tb;
     check_counters();
   endtask
 
-  // Every length from each start segment, every record length, MAC stalls
+  // Every length from each start segment, records of 1 to 12 words (over 9
+  // unsupported), MAC stalls, credits answered 1 to 3 cycles late
   task automatic run_lengths();
     int lengths [14] = '{60, 64, 65, 127, 128, 129, 145, 177, 193, 255, 256, 257, 1518, 9600};
     int lead [4] = '{118, 70, 86, 102};
     int covered [14][4];
     int total;
     int words;
+    int length;
     tb_packet packet;
 
     configure(default_config());
@@ -1255,6 +1330,7 @@ module arouca_int_tb;
     for (int p = 0; p < 8; p++) begin
       stall_percent[p] = 25;
       idle_percent[p] = 5;
+      credit_delay[p] = 1 + p % 3;
       for (int l = 0; l < 14; l++)
         for (int s = 0; s < 4; s++) begin
           // a packet that passes unchanged and ends in segment s - 1
@@ -1274,8 +1350,10 @@ module arouca_int_tb;
           end
           plan[p].push_back(packet);
         end
+      // bad packets, those at n = 10 and 17 ending in a full beat
       for (int n = 0; n < 24; n++) begin
-        packet = new_packet(p, $urandom_range(60, 700), bitmap_of_words(1 + n % 12), n % 3 == 0, 5 + n % 11);
+        length = n % 7 == 3 && n > 3 ? 64 * (2 + p % 4) : $urandom_range(60, 700);
+        packet = new_packet(p, length, bitmap_of_words(1 + n % 12), n % 3 == 0, 5 + n % 11);
         packet.error = n % 7 == 3;
         plan[p].push_back(packet);
       end
@@ -1374,7 +1452,7 @@ module arouca_int_tb;
     configure(settings);
     for (int p = 0; p < 8; p++)
       for (int n = 0; n < 4; n++)
-        plan[p].push_back(new_packet(p, 150 + 17 * n, 16'hFF80, n % 2 == 1));
+        plan[p].push_back(new_packet(p, 150 + 17 * n, LONGEST_BITMAP, n % 2 == 1));
     wait_drained();
     check_counters();
   endtask
@@ -1385,7 +1463,7 @@ module arouca_int_tb;
     int edges;
     bit write_done;
     bit read_done;
-    @(posedge axi_aclk);
+    axi_edge();
     axi_awaddr <= address;
     axi_wdata <= value;
     axi_awvalid <= 1;
@@ -1398,23 +1476,70 @@ module arouca_int_tb;
     write_done = 0;
     read_done = 0;
     while (!write_done || !read_done) begin
-      @(posedge axi_aclk);
+      axi_edge();
       edges++;
-      if (axi_awvalid && axi_awready) axi_awvalid <= 0;
-      if (axi_wvalid && axi_wready) axi_wvalid <= 0;
-      if (axi_arvalid && axi_arready) axi_arvalid <= 0;
-      if (!write_done && axi_bvalid && axi_bready) begin
+      if (axi_awvalid && seen_awready) axi_awvalid <= 0;
+      if (axi_wvalid && seen_wready) axi_wvalid <= 0;
+      if (axi_arvalid && seen_arready) axi_arvalid <= 0;
+      if (!write_done && seen_bvalid && axi_bready) begin
         write_done = 1;
         write_edge = edges;
-        if (axi_bresp !== 2'b00) fail($sformatf("write %04x with a read waiting: response %b", address, axi_bresp));
+        if (seen_bresp !== 2'b00) fail($sformatf("write %04x with a read waiting: response %b", address, seen_bresp));
       end
-      if (!read_done && axi_rvalid && axi_rready) begin
+      if (!read_done && seen_rvalid && axi_rready) begin
         read_done = 1;
         read_edge = edges;
-        read_value = axi_rdata;
-        if (axi_rresp !== 2'b00) fail($sformatf("read %04x with a write waiting: response %b", address, axi_rresp));
+        read_value = seen_rdata;
+        if (seen_rresp !== 2'b00) fail($sformatf("read %04x with a write waiting: response %b", address, seen_rresp));
       end
     end
+  endtask
+
+  // Two writes whose data come ahead of their addresses. The second data
+  // waits while the slave holds the first, and each register must get its
+  // own write's data.
+  task automatic writes_data_first(input bit [15:0] first_address, input bit [31:0] first_value,
+                                   input bit [15:0] second_address, input bit [31:0] second_value);
+    int data_taken;
+    int addresses_taken;
+    int responses;
+    int edges;
+    axi_edge();
+    axi_wdata <= first_value;
+    axi_wstrb <= 4'hF;
+    axi_wvalid <= 1;
+    axi_bready <= 1;
+    data_taken = 0;
+    addresses_taken = 0;
+    responses = 0;
+    edges = 0;
+    while (responses < 2 && edges < 200) begin
+      axi_edge();
+      edges++;
+      if (axi_wvalid && seen_wready) begin
+        data_taken++;
+        axi_wdata <= second_value;
+        axi_wvalid <= data_taken < 2;
+      end
+      if (axi_awvalid && seen_awready) begin
+        addresses_taken++;
+        axi_awaddr <= second_address;
+        axi_awvalid <= addresses_taken < 2;
+      end
+      if (edges == 8) begin
+        axi_awaddr <= first_address;
+        axi_awvalid <= 1;
+      end
+      if (seen_bvalid && axi_bready) begin
+        responses++;
+        if (seen_bresp !== 2'b00)
+          fail($sformatf("write %0d of two with data first: response %b", responses, seen_bresp));
+      end
+    end
+    axi_wvalid <= 0;
+    axi_awvalid <= 0;
+    if (responses < 2)
+      fail($sformatf("two writes with data first: %0d responses after %0d edges", responses, edges));
   endtask
 
   // Timestamp read through TS_LO then TS_HI, judged against the model
@@ -1430,9 +1555,10 @@ module arouca_int_tb;
     repeat (40) @(posedge clk_core);
     read_reg(REG_TS_HI, high);
     value = real'({high, low});
-    if (ts_known && (value < ts_at(first_cycle) - ts_tolerance_ns || value > ts_at(last_cycle) + ts_tolerance_ns))
+    if (ts_known && (value < ts_at(first_cycle) - ts_tolerance_ns - ts_wait_ns
+                     || value > ts_at(last_cycle) + ts_tolerance_ns))
       fail($sformatf("%s: timestamp %0d ns read, expected %0.1f to %0.1f ns", what, {high, low},
-                     ts_at(first_cycle) - ts_tolerance_ns, ts_at(last_cycle) + ts_tolerance_ns));
+                     ts_at(first_cycle) - ts_tolerance_ns - ts_wait_ns, ts_at(last_cycle) + ts_tolerance_ns));
   endtask
 
   task automatic run_axi();
@@ -1448,6 +1574,7 @@ module arouca_int_tb;
     int write_edge;
     int read_edge;
     int n;
+    bit [15:0] bitmap;
 
     // reset values
     expect_reg(REG_BLOCK_ID, BLOCK_ID_VALUE, '1, "BLOCK_ID");
@@ -1519,15 +1646,24 @@ module arouca_int_tb;
         fail("read answered before the write that was waiting with it");
     end
 
+    // write data ahead of the address, the next write's data waiting behind it
+    writes_data_first(REG_NODE_ID, 32'h1357_0246, port_reg(2, PORT_ID_L2), 32'h2468_1357);
+    expect_reg(REG_NODE_ID, 32'h1357_0246, '1, "NODE_ID written with its data ahead of the address");
+    expect_reg(port_reg(2, PORT_ID_L2), 32'h2468_1357, '1, "PORT_ID_L2 written with its data behind another write");
+
     // counters: count, read twice, clear by a write to the first word
     write_reg(REG_TS_INCREMENT, TS_INCREMENT_RESET);
     ts_step_ns = step_of(TS_INCREMENT_RESET);
     tod_load(64'h0000_0000_4000_0000);
     repeat (60) @(posedge clk_core);
     configure(default_config());
+    // k = 2 and 3 are unsupported: a 12-word record and bitmap bit 15
     for (int p = 0; p < 8; p++)
       for (int k = 0; k < 5; k++) begin
-        plan[p].push_back(new_packet(p, 128 + 70 * k, k == 2 ? 16'hFF81 : 16'hFF80, 0, 5));
+        bitmap = k == 2 ? ALL_BITS_BITMAP : LONGEST_BITMAP;
+        if (k == 3)
+          bitmap[0] = 1;
+        plan[p].push_back(new_packet(p, 128 + 70 * k, bitmap, 0, 5));
         plan[p][plan[p].size()-1].error = k == 4;
       end
     wait_drained();
@@ -1545,9 +1681,11 @@ module arouca_int_tb;
     end
     check_counters();
 
-    // high words follow the last low word read on the port
+    // High words follow the last low word read on the port. Counting never
+    // lifts a high word off zero here (TX_BYTES would need 4 GB), so the
+    // shadow is only seen holding zero.
     for (int p = 0; p < 8; p++)
-      plan[p].push_back(new_packet(p, 300, 16'hFF80));
+      plan[p].push_back(new_packet(p, 300, LONGEST_BITMAP));
     wait_drained();
     read_reg(port_reg(5, TX_BYTES), first);
     read_reg(port_reg(5, RX_PACKETS) + 4, value);
@@ -1570,6 +1708,7 @@ module arouca_int_tb;
   // Core reset with the ring empty, then with 54 beats held and the MAC stalled
   task automatic run_reset_credit();
     int falls [8];
+    int beats_before [8];
     bit done;
     int quiet;
     tb_packet packet;
@@ -1591,7 +1730,7 @@ module arouca_int_tb;
       mac_stop[p] = 1;
       beat_budget[p] = beats_sent[p] + 54;
       for (int n = 0; n < 12; n++)
-        plan[p].push_back(new_packet(p, 600 + 97 * p + 13 * n, 16'hFF80));
+        plan[p].push_back(new_packet(p, 600 + 97 * p + 13 * n, LONGEST_BITMAP));
     end
     do begin
       @(posedge clk_core);
@@ -1619,7 +1758,7 @@ module arouca_int_tb;
     configure(default_config());
     for (int p = 0; p < 8; p++) begin
       for (int n = 0; n < 10; n++)
-        plan[p].push_back(new_packet(p, 128 + 61 * p + 7 * n, 16'hFF80, n % 2 == 1));
+        plan[p].push_back(new_packet(p, 128 + 61 * p + 7 * n, LONGEST_BITMAP, n % 2 == 1));
       mac_stop[p] = 0;
       beat_budget[p] = -1;
       hold_beats[p] = 0;
@@ -1629,35 +1768,152 @@ module arouca_int_tb;
     check_credits_idle();
     check_counters();
 
-    // Beats sent with no credit out are dropped and counted.
-    // They are whole one-beat packets without metadata, so the pairing of
-    // the packets around them holds.
-    mac_stop[5] = 1;
+    // ring full in the middle of a 9600-byte packet, MAC stalled
+    for (int p = 0; p < 8; p++) begin
+      mac_stop[p] = 1;
+      plan[p].push_back(new_packet(p, 9600, LONGEST_BITMAP, p % 2 == 1));
+      beats_before[p] = beats_sent[p];
+    end
     quiet = 0;
     while (quiet < 40) begin
       @(posedge clk_core);
       quiet++;
-      if (send_index[5] == plan[5].size() && beat_index[5] == 0 && credits[5] > 0) begin
-        plan[5].push_back(new_packet(5, 64 * (credits[5] > 16 ? 16 : credits[5]), 16'hFF80));
-        quiet = 0;
-      end
+      for (int p = 0; p < 8; p++)
+        if (credits[p] > 0)
+          quiet = 0;
     end
-    if (credits[5] != 0)
-      fail($sformatf("port 5: %0d credits with the MAC stalled, expected none", credits[5]));
-    hold_beats[5] = 1;
-    for (int n = 0; n < 3; n++) begin
-      packet = new();
-      make_plain_packet(packet, 64);
-      packet.overflow = 1;
-      plan[5].insert(send_index[5], packet);
-    end
-    hold_beats[5] = 0;
-    repeat (10) @(posedge clk_core);
-    expect_reg(port_reg(5, OVERFLOW), 3, '1, "port 5 OVERFLOW after three beats into a full ring");
-    mac_stop[5] = 0;
+    $display("beats of a 9600-byte packet taken with the MAC stalled: %0d", beats_sent[0] - beats_before[0]);
+    for (int p = 0; p < 8; p++)
+      mac_stop[p] = 0;
     wait_drained();
     check_credits_idle();
     check_counters();
+
+    // Beats sent with no credit out are dropped and counted.
+    // They are whole one-beat packets without metadata, so the pairing of
+    // the packets around them holds.
+
+    // no credit out with the ring nearly empty: eight heads wait for metadata
+    hold_md[2] = 1;
+    for (int n = 0; n < 12; n++)
+      plan[2].push_back(new_packet(2, 64, 16'h8000));
+    quiet = 0;
+    while (quiet < 40) begin
+      @(posedge clk_core);
+      quiet = credits[2] == 0 ? quiet + 1 : 0;
+    end
+    if (send_index[2] - md_index[2] != IDLE_CREDITS)
+      fail($sformatf("port 2: %0d packets in with their metadata held, expected %0d", send_index[2] - md_index[2],
+                     IDLE_CREDITS));
+    insert_overflow_beat(2);
+    insert_overflow_beat(2);
+    repeat (10) @(posedge clk_core);
+    expect_reg(port_reg(2, OVERFLOW), 2, '1, "port 2 OVERFLOW after two beats with the credits held back");
+    hold_md[2] = 0;
+    wait_drained();
+    check_credits_idle();
+    check_counters();
+
+    // no credit out because the ring is full
+    quiet = 0;
+    for (int p = 0; p < 8; p++)
+      mac_stop[p] = 1;
+    while (quiet < 40) begin
+      @(posedge clk_core);
+      quiet++;
+      for (int p = 0; p < 8; p++)
+        if (send_index[p] == plan[p].size() && beat_index[p] == 0 && credits[p] > 0) begin
+          plan[p].push_back(new_packet(p, 64 * (credits[p] > 16 ? 16 : credits[p]), LONGEST_BITMAP));
+          quiet = 0;
+        end
+    end
+    for (int p = 0; p < 8; p++) begin
+      if (credits[p] != 0)
+        fail($sformatf("port %0d: %0d credits with the MAC stalled, expected none", p, credits[p]));
+      for (int n = 0; n < 3; n++)
+        insert_overflow_beat(p);
+    end
+    repeat (10) @(posedge clk_core);
+    for (int p = 0; p < 8; p++)
+      expect_reg(port_reg(p, OVERFLOW), 32'(count_overflow[p]), '1,
+                 $sformatf("port %0d OVERFLOW after three beats into a full ring", p));
+    clear_meets_event();
+    for (int p = 0; p < 8; p++)
+      mac_stop[p] = 0;
+    wait_drained();
+    check_credits_idle();
+    check_counters();
+  endtask
+
+  // A one-beat packet without metadata, sent with no credit out
+  function automatic void insert_overflow_beat(int p);
+    tb_packet packet;
+    packet = new();
+    make_plain_packet(packet, 64);
+    packet.overflow = 1;
+    plan[p].insert(send_index[p], packet);
+    if (md_index[p] > send_index[p])
+      md_index[p]++;
+  endfunction
+
+  // Clear and event in one cycle, on port 5's OVERFLOW with its ring full.
+  // Each step tops the counter up to 2 or 3 and clears it while one more
+  // beat arrives k cycles after AWVALID, so the reads over k must be zeros
+  // followed by ones. The clear's own cycle is not visible at the ports, so
+  // an event that survives a clear as a count of 1 looks the same as a clear
+  // one cycle earlier.
+  task automatic clear_meets_event();
+    longint start;
+    int length;
+    int outcome [$];
+    int rise;
+    logic [31:0] value;
+
+    fork
+      write_reg(port_reg(5, OVERFLOW), 32'h0);
+      begin
+        @(posedge clk_core iff axi_awvalid);
+        start = cycle;
+        @(posedge clk_core iff axi_bvalid && axi_bready);
+        length = int'(cycle - start);
+      end
+    join
+
+    for (int k = 0; k <= length + 12; k++) begin
+      insert_overflow_beat(5);
+      insert_overflow_beat(5);
+      do @(posedge clk_core); while (send_index[5] != plan[5].size());
+      overflow_release[5] = 64'sh7FFF_FFFF_FFFF_FFFF;
+      insert_overflow_beat(5);
+      fork
+        write_reg(port_reg(5, OVERFLOW), 32'(k * 32'h0101_0101));
+        begin
+          @(posedge clk_core iff axi_awvalid);
+          overflow_release[5] = cycle + k;
+        end
+      join
+      do @(posedge clk_core); while (send_index[5] != plan[5].size());
+      repeat (10) @(posedge clk_core);
+      overflow_release[5] = 0;
+      read_reg(port_reg(5, OVERFLOW), value);
+      if (value !== 0 && value !== 1)
+        fail($sformatf("port 5 OVERFLOW %0d after a clear met by a beat %0d cycles after AWVALID, expected 0 or 1",
+                       value, k));
+      outcome.push_back(value === 1);
+    end
+
+    rise = -1;
+    foreach (outcome[k])
+      if (outcome[k] && rise < 0)
+        rise = k;
+      else if (!outcome[k] && rise >= 0)
+        fail($sformatf("port 5 OVERFLOW: beat %0d cycles after AWVALID lost to a clear, one at %0d counted",
+                       k, rise));
+    if (outcome[0] || rise < 0)
+      fail($sformatf("port 5 OVERFLOW: the clear was never met by a beat in %0d steps (first counted at %0d)",
+                     outcome.size(), rise));
+    $display("write to OVERFLOW takes %0d core cycles; beats from %0d cycles after AWVALID are counted", length, rise);
+    count_overflow[5] = 1;
   endtask
 
   // Metadata pairing across a core reset
@@ -1667,7 +1923,7 @@ module arouca_int_tb;
     for (int phase = 0; phase < 2; phase++) begin
       for (int p = 0; p < 8; p++) begin
         for (int n = 0; n < 16; n++)
-          plan[p].push_back(new_packet(p, 128 + 37 * n + 11 * p, 16'hFF80, n % 2 == 1));
+          plan[p].push_back(new_packet(p, 128 + 37 * n + 11 * p, LONGEST_BITMAP, n % 2 == 1));
         packet_limit[p] = send_index[p] + 3;
         md_limit[p] = md_index[p] + 3;
         // packets in the ring without metadata, or metadata taken without packets
@@ -1697,6 +1953,20 @@ module arouca_int_tb;
       wait_drained();
       check_counters();
     end
+
+    // six words ahead: two in the top's metadata stage, four in the slice
+    hold_all(1);
+    for (int p = 0; p < 8; p++)
+      for (int n = 0; n < 10; n++)
+        plan[p].push_back(new_packet(p, 140 + 29 * n + 5 * p, LONGEST_BITMAP, n % 2 == 0));
+    repeat (60) @(posedge clk_core);
+    for (int p = 0; p < 8; p++)
+      if (md_index[p] - send_index[p] != 6)
+        fail($sformatf("port %0d took %0d metadata words ahead of their packets, expected 6",
+                       p, md_index[p] - send_index[p]));
+    hold_all(0);
+    wait_drained();
+    check_counters();
   endtask
 
   // AXI access met by a core reset in each cycle
@@ -1890,18 +2160,19 @@ module arouca_int_tb;
     write_reg(REG_TOD_LOADS, 32'h1234);
     expect_reg(REG_TOD_LOADS, 0, '1, "TOD_LOADS after a write");
 
-    // increment
+    // increment, within 1 ns over 2000 cycles between two reads
     foreach (increments[k]) begin
       increment = increments[k];
       write_reg(REG_TS_INCREMENT, increment);
       repeat (20) @(posedge clk_core);
-      start = cycle;
       read_reg(REG_TS_LO, first);
-      repeat (1000) @(posedge clk_core);
+      start = read_address_cycle;
+      repeat (2000) @(posedge clk_core);
       read_reg(REG_TS_LO, second);
-      step = real'(second - first) / real'(cycle - start);
-      if (step < step_of(increment) * 0.97 || step > step_of(increment) * 1.03)
-        fail($sformatf("TS_INCREMENT %08x: timestamp advanced %0.4f ns a cycle", increment, step));
+      step = real'(read_address_cycle - start) * step_of(increment);
+      if (real'(second - first) <= step - 1.0 || real'(second - first) >= step + 1.0)
+        fail($sformatf("TS_INCREMENT %08x: timestamp advanced %0d ns in %0d cycles, expected %0.3f ns", increment,
+                       second - first, read_address_cycle - start, step));
       ts_anchor_ns = ts_at(cycle);
       ts_anchor_cycle = cycle;
       ts_step_ns = step_of(increment);
@@ -1931,11 +2202,35 @@ module arouca_int_tb;
     // records with timestamps around a load
     for (int p = 0; p < 8; p++)
       for (int n = 0; n < 20; n++)
-        plan[p].push_back(new_packet(p, 128 + 17 * n, n % 2 ? 16'h2400 : 16'hFF80, n % 3 == 0));
+        plan[p].push_back(new_packet(p, 128 + 17 * n, n % 2 ? 16'h2400 : LONGEST_BITMAP, n % 3 == 0));
     repeat (200) @(posedge clk_core);
     tod_load(64'h0000_0020_0000_0000);
     wait_drained();
     check_counters();
+  endtask
+
+  // Loads close together: each counts once, and the last value stands
+  task automatic run_tod_merge();
+    bit [63:0] values [$];
+    check_timestamp("timestamp from the core reset");
+    for (int gap = 1; gap <= 8; gap++) begin
+      values = '{64'h0000_0030_0000_0000 + 64'(gap), 64'h0000_0040_0000_0000 + 64'(gap) * 64'h1_0000_0000};
+      tod_loads_close(values, gap);
+      repeat (60) @(posedge clk_core);
+      check_timestamp($sformatf("second of two loads %0d clk_tod cycles apart", gap));
+      expect_reg(REG_TOD_LOADS, 2 * gap, '1, $sformatf("TOD_LOADS after %0d pairs of loads", gap));
+    end
+
+    // three loads on consecutive edges, the last two waiting together
+    values = '{64'h0000_0060_0000_0000, 64'h0000_0061_0000_0000, 64'h0000_0062_0000_0000};
+    tod_loads_close(values, 1);
+    repeat (60) @(posedge clk_core);
+    check_timestamp("last of three loads on consecutive edges");
+    expect_reg(REG_TOD_LOADS, 19, '1, "TOD_LOADS after three loads on consecutive edges");
+
+    tod_load(64'h0000_0050_0000_0000);
+    repeat (60) @(posedge clk_core);
+    check_timestamp("single load after the close ones");
   endtask
 
   // Resets in each cycle of a time-of-day transfer
@@ -1987,12 +2282,36 @@ module arouca_int_tb;
         fail($sformatf("TOD_LOADS %0d after a load, %0d before", loads_next, loads_first));
     end
 
+    // A load at the first or second clk_tod edge after rst_tod_n rises meets
+    // the capture still in reset and is not taken. The third edge takes it.
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      read_reg(REG_TOD_LOADS, loads_first);
+      tod_reset_pulse();
+      if (edge_number > 1) begin
+        repeat (edge_number - 1) @(posedge clk_tod);
+        #(1.0);
+      end
+      tod_time <= 64'h0000_0007_0000_0000 + 64'(edge_number) * 64'h1000_0000;
+      tod_valid <= 1;
+      @(posedge clk_tod);
+      #(1.0);
+      tod_valid <= 0;
+      ts_anchor_ns = real'(64'h0000_0007_3000_0000);
+      ts_anchor_cycle = cycle + longint'(6.4 / period_ns) + 3;
+      ts_tolerance_ns = 6.0;
+      repeat (60) @(posedge clk_core);
+      read_reg(REG_TOD_LOADS, loads_next);
+      if (loads_next != loads_first + (edge_number == 3 ? 1 : 0))
+        fail($sformatf("TOD_LOADS went from %0d to %0d with a load at clk_tod edge %0d after the reset",
+                       loads_first, loads_next, edge_number));
+    end
+
     // packets after the last reset
     wait_links_up();
     configure(default_config());
     for (int p = 0; p < 8; p++)
       for (int n = 0; n < 6; n++)
-        plan[p].push_back(new_packet(p, 128 + 64 * n, 16'hFF80));
+        plan[p].push_back(new_packet(p, 128 + 64 * n, LONGEST_BITMAP));
     wait_drained();
     check_counters();
   endtask
@@ -2007,6 +2326,7 @@ module arouca_int_tb;
     void'($urandom(seed));
     config_now = reset_config();
     for (int p = 0; p < 8; p++) begin
+      credit_delay[p] = 1;
       beat_budget[p] = -1;
       packet_limit[p] = 1 << 30;
       md_limit[p] = 1 << 30;
@@ -2025,6 +2345,7 @@ module arouca_int_tb;
       "resets": run_resets();
       "tod": run_tod();
       "tod_resets": run_tod_resets();
+      "tod_merge": run_tod_merge();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -1,8 +1,12 @@
 // Packets, configuration and the INT processing that the testbench expects
 package arouca_int_tb_pkg;
 
-  localparam int RECORD_WORDS = 12;
+  localparam int RECORD_WORDS = 9;
   localparam byte unsigned E_FLAG = 8'h04;
+
+  // bitmap bits 0 to 5 and 7, the longest record inserted, and all nine bits (12 words)
+  localparam bit [15:0] LONGEST_BITMAP = 16'hFD00;
+  localparam bit [15:0] ALL_BITS_BITMAP = 16'hFF80;
 
   typedef enum int {KIND_PASS = 0, KIND_INSERTED = 1, KIND_HOP_EXCEEDED = 2, KIND_UNSUPPORTED = 3} kind_t;
 
@@ -302,7 +306,7 @@ package arouca_int_tb_pkg;
     bit        vlan = 0;
     int        ihl = 5;
     bit [15:0] udp_port = 16'h1234;
-    bit [15:0] bitmap = 16'hFF80;
+    bit [15:0] bitmap = LONGEST_BITMAP;
     int        hop_ml = -1;
     byte unsigned rhc = 5;
     bit        zero_udp = 0;
