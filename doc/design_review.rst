@@ -29,7 +29,7 @@ record where there is one.
        pre-rotated by 2 bytes in wiring instead of an alignment prefix.
      - Sustained workload from 128 to 1518 bytes (143, 145, 160, 168, 209 and
        215 included), ``line_gbps`` at least 400 on every port and length.
-     - Open
+     - Passed: the sustained workload carries 418.5 Gb/s at its lowest port and length with 9-word records and a 3-cycle egress response (run ``workload``)
    * - R2
      - Serious
      - ``clk_axi`` was made inside the block with no clock or phase at the
@@ -41,7 +41,7 @@ record where there is one.
      - Bench AXI master clocked by ``axi_aclk``, each reset alone in a
        transfer and an access in the first cycle after each release. Top
        constraints with the forwarded clock.
-     - Open
+     - Passed in the bench (runs ``axi``, ``resets``, ``reset_axi``); top constraints use the forwarded clock
    * - R3
      - Serious
      - With the stages of links 3 to 7 next to their pins in channel 3, 970
@@ -50,7 +50,7 @@ record where there is one.
        channels there), stages of links 4 to 7 in channel 3 reached over M7.
      - Global route of the base and ECO tops with slice abstracts, pins and
        stages placed: no overflow, M7 use at the densest cut recorded.
-     - Open
+     - Base global route: M7 use at the densest cut 48.5% (over slice 4). ECO trial route not yet clean (run t02)
    * - R4
      - Serious
      - A clock trunk from the mid-west pin puts far slices about 155 ps after
@@ -59,7 +59,7 @@ record where there is one.
        at SS and FF.
      - Flat timing after the top's tree with the latency at each slice's
        clock pin, and the flat skew check within 100 ps.
-     - Open
+     - Top trunk built in a trial (taps within 1.7 ps at SS); flat skew not yet measured
    * - R5
      - Serious
      - The credit link had no reset handshake. A core reset with 64 credits
@@ -72,7 +72,7 @@ record where there is one.
      - Bench pulses ``rst_core_n`` at its minimum length with the ring empty
        and with 54 beats held, MAC stalled, checking for overwritten beats
        and lost credits.
-     - Open
+     - Passed (run ``reset_credit``)
    * - R6
      - Serious
      - With bumps as single points 50 um apart, drop read 2.7% at 1.6 W/mm2,
@@ -80,14 +80,14 @@ record where there is one.
      - Feed points are bump pad areas on the M9 straps, each rail's bumps at
        most 50 um apart, split 0.5% to the slice and 2.5% to the top.
      - IR sign-off at both levels on the sustained workload.
-     - Open
+     - Slice drop 3.4% against its 0.5% share (slice sign-off s05); open
    * - R7
      - Moderate
      - Counters in ``clk_axi`` miss half of the single-cycle core events.
      - Counters count in ``clk_core`` and are read over the register bus,
        with the high word latched on a low-word read.
      - Sustained workload comparing every counter with the bench's count.
-     - Open
+     - Passed (run ``workload`` compares every counter)
    * - R8
      - Moderate
      - An incremental UDP checksum update turns a zero IPv4 UDP checksum into
@@ -95,7 +95,7 @@ record where there is one.
      - A zero checksum stays zero and a computed zero is sent as 0xFFFF.
      - Model and bench cases with a zero checksum and a record whose sum
        comes out to 0xFFFF.
-     - Open
+     - Passed (run ``headers`` and the model's cases)
    * - R9
      - Moderate
      - Slice M5 straps only over the macros left most cell rows without a
@@ -103,7 +103,7 @@ record where there is one.
      - M5 straps across the whole slice, also picking up the macros' M4
        supply stripes.
      - The flow's unconnected-supply check on the floorplanned slice.
-     - Open
+     - Passed: the slice's unconnected-supply check and the grid check of sign-off
    * - S1
      - Serious
      - A packet that starts in segment 1, 2 or 3 had no correct source for
@@ -117,7 +117,7 @@ record where there is one.
        rotation includes that offset, and the carry holds up to 24 words.
      - Bench run with each length from all four start segments, and the
        sustained workload with 129-byte packets.
-     - Open
+     - Fixed in the merge; passed (runs ``lengths`` and ``workload``, 129-byte packets included)
    * - S2
      - Serious
      - After a core reset, metadata still in the traffic manager was paired
@@ -129,7 +129,7 @@ record where there is one.
        at the same next packet.
      - Bench core reset with the packets ahead and with the metadata ahead,
        every packet carrying unique metadata.
-     - Open
+     - Fixed with ``md{n}_link``; passed (run ``reset_metadata``)
    * - S3
      - Serious
      - A core reset during a register access cleared the request or its
@@ -138,15 +138,33 @@ record where there is one.
      - After a core reset the AXI slave ends any outstanding access with
        ``SLVERR``.
      - Bench core reset in each cycle of a read and of a write.
-     - Open
+     - Fixed in the AXI slave; passed (run ``reset_axi``, every cycle of a read and a write)
    * - S4
      - Serious
      - The plan's top count of 25,100 instances exceeds the limit of 24,000.
        At 22,840 the ECO's 12% is 2,740 instances, of which the metadata
        change alone would take 2,730 if it moved the port buffers.
-     - Base below 22,800 instances. The metadata buffers stand in channels
-       that the routes of both revisions pass, so the ECO only adds
+     - None needed for the limit (see status). The metadata buffers stand in
+       channels that the routes of both revisions pass, so the ECO only adds
        repeaters.
      - Top instance count at each placement and the ECO's touched-instance
        count.
-     - Open
+     - The case's premise does not hold: the top's locked figure of 24,000 is the planned size of its synthesized logic (sign-off allows 1.5 times it, buffers aside), not a bound on placed instances. The top's logic is 13,900 cells. Placed with its port buffers and repeaters the top holds about 35,000 instances, whose 12% (4,200) covers the ECO's 2,730. The metadata buffers are still placed where both revisions' routes pass
+   * - D1
+     - Serious
+     - Found in the slice's own bench. With the MAC stalled, up to 64
+       one-beat packets could enter the ring while the slice keeps only 8
+       parsed headers, and INT packets then passed without their record.
+     - The slice holds credits back so that the credits out and the headers
+       held never exceed 8 (interface document, credit protocol), and the
+       descriptor queue asserts that it is never written when full.
+     - Bench runs ``workload``, ``lengths`` and ``reset_credit`` (8 credits
+       out when idle, no lost credit, full rate with a 3-cycle egress).
+     - Fixed; passed
+   * - D2
+     - Moderate
+     - Found while writing the header update. The first interface draft put
+       the INT-MD E flag at mask 0x40, inside the version field.
+     - The E flag is mask 0x04, after the 4-bit version and the D flag.
+     - Model and bench header cases with RHC = 0.
+     - Fixed; passed (run ``headers``)
