@@ -21,6 +21,7 @@ corner_libs = $(foreach vt,$(2),$(foreach kind,$(CELL_KINDS),$(firstword $(wildc
 # layout only for timing repair.
 SYNTH_LIBS_SS := $(call corner_libs,SS,RVT LVT)
 LAYOUT_LIBS_SS := $(call corner_libs,SS,RVT LVT SLVT)
+LAYOUT_LIBS_TT := $(call corner_libs,TT,RVT LVT SLVT)
 LAYOUT_LIBS_FF := $(call corner_libs,FF,RVT LVT SLVT)
 MACRO_LIBS := $(LIB_DIR)/fakeregfile_64x64.lib
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -46,3 +47,4 @@ include flow/slice.mk
 ci-flow: slice-place
 	$(MAKE) slice-checks
 	$(MAKE) eqcheck-slice
+-include flow/ci.mk

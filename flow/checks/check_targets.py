@@ -55,6 +55,15 @@ def trace_chains(instances, chains, excluded):
                         pending.append(pins.get("Y", ""))
         return found
 
+    def reaches_port(net):
+        """The net a chain's output buffer drives, past any buffers that timing repair put behind it."""
+        for _ in range(16):
+            followers = [name for name, pin in loads[net] if pin == "A" and PASS_THROUGH.match(instances[name][0])]
+            if len(loads[net]) != 1 or len(followers) != 1:
+                return net
+            net = instances[followers[0]][1].get("Y", "")
+        return net
+
     problems, lengths, visited = [], [], set()
     for chain in range(chains):
         net, length, last = f"scan_in[{chain}]", 0, None
@@ -65,7 +74,7 @@ def trace_chains(instances, chains, excluded):
                 break
             step = found[0]
             if step == f"scan_out_buffer_{chain}":
-                if instances[step][1].get("Y") != f"scan_out[{chain}]":
+                if reaches_port(instances[step][1].get("Y", "")) != f"scan_out[{chain}]":
                     problems.append(f"chain {chain} does not end on scan_out[{chain}]")
                 break
             if step in visited:

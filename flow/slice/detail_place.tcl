@@ -18,14 +18,6 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # reports
-proc write_report {name command} {
-    with_output_to_variable text { uplevel #0 $command }
-    set channel [open $::reports/$name w]
-    puts $channel $text
-    puts $channel "end of report"
-    close $channel
-}
-
 # Utilization counts standard cells and taps over the core less the
 # macros and their halos, the same way the outline was sized.
 set block [ord::get_db_block]

@@ -9,18 +9,25 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # The top drops its via stacks onto the M6 straps, so they are the pins.
+# The slice's share of static drop is 0.5% (3.5 mV), which straps at 5.4 um
+# on M5 and 10.8 um on M6 missed sixfold, so both run at 2.7 um.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# The M5 straps cross the register files and pick up their M4 stripes.
+# register files
+# Each draws 1.5 mW through M4 stripes under 0.1 um wide, so it gets M5
+# straps of its own every 0.54 um, which pick up those stripes and reach the
+# M6 straps above.
 define_pdn_grid -name register_files -macro -cells fakeregfile_64x64 -grid_over_boundary
+add_pdn_stripe -grid register_files -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
 

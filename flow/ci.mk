@@ -1,0 +1,23 @@
+# Checks run on every landing (the README's test command)
+
+CI_DIR := $(BUILD)/ci
+SIGNOFF := signoff
+CI_CORES ?= 6
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci ci-model ci-function ci-early
+ci: ci-model ci-function ci-flow ci-early
+
+# reference model's own tests
+ci-model:
+	$(PYTHON) model/test_model.py
+
+# testbench on the RTL, and its mutants, at both levels
+ci-function:
+	$(SIGNOFF) run signoff/arouca_int.toml --only $(CI_FUNCTION_CHECKS) --out $(CI_DIR)/arouca_int_function -j $(CI_CORES)
+	$(SIGNOFF) run signoff/int_slice.toml --only lock,design,bench --out $(CI_DIR)/int_slice_function -j $(CI_CORES)
+
+# constraints and taps of every level before routing: the placed slice, the synthesized top
+ci-early: $(SLICE_DIR)/3_3_place.odb slice-abstract top-synth
+	$(SIGNOFF) run signoff/int_slice.toml --early $(SLICE_DIR)/3_3_place.def --out $(CI_DIR)/int_slice_early -j $(CI_CORES)
+	$(SIGNOFF) run signoff/arouca_int.toml --early $(TOP_NETLIST) --out $(CI_DIR)/arouca_int_early -j $(CI_CORES)
