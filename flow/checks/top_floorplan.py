@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+"""Hold the placed top to its floorplan: slice column, channel widths, pin sides, cells and layers."""
+
+import argparse
+import re
+
+from deflib import Def, fail, read_lef_macro, run
+
+NORTH_PORTS = ("axi_", "tod_", "clk_tod", "rst_", "scan_")
+
+
+def slices_in_column(design, width, height, problems):
+    units = design.units
+    found = {name: item for name, item in design.components.items() if item["master"] == "int_slice"}
+    if sorted(found) != [f"u_slice_{n}" for n in range(8)]:
+        fail(f"slices found: {sorted(found)}, expected u_slice_0 to u_slice_7")
+    boxes = []
+    for n in range(8):
+        item = found[f"u_slice_{n}"]
+        if item["orient"] != "N":
+            problems.append(f"u_slice_{n} is {item['orient']}, not R0")
+        boxes.append((item["x"], item["y"], item["x"] + round(width * units), item["y"] + round(height * units)))
+    if len({box[0] for box in boxes}) != 1:
+        problems.append("the slices are not in one column")
+    edges = [design.die[1]] + [edge for box in boxes for edge in (box[1], box[3])] + [design.die[3]]
+    names = ["S"] + [str(n) for n in range(8)]
+    for name, low, high in zip(names, edges[0::2], edges[1::2]):
+        size = (high - low) / units
+        if not 10.0 <= size <= 12.0 + (0.3 if name in ("S", "7") else 0.0):
+            problems.append(f"channel {name} is {size:.2f} um, not 10 to 12 um")
+        if name in ("2", "3", "4", "5") and size < 11.5:
+            problems.append(f"channel {name} is {size:.2f} um, the spine needs about 12 um there")
+    return boxes
+
+
+def channel_span(boxes, die, channel):
+    if channel == "S":
+        return die[1], boxes[0][1]
+    n = int(channel)
+    return boxes[n][3], boxes[n + 1][1] if n < 7 else die[3]
+
+
+def pins_on_sides(design, boxes, metadata_edge, problems):
+    die = design.die
+    units = design.units
+    middle = (die[1] + die[3]) / 2
+    for name, pin in design.pins.items():
+        if pin["use"] != "SIGNAL":
+            continue
+        if pin["x"] is None:
+            problems.append(f"pin {name} is not placed")
+            continue
+        x, y = pin["x"], pin["y"]
+        near = units
+        if any(layer in ("M3", "M5", "M7") for layer in pin["layers"]):
+            side = "south" if y <= die[1] + near else "north" if y >= die[3] - near else "inside"
+        else:
+            side = "west" if x <= die[0] + near else "east" if x >= die[2] - near else "inside"
+        packet = re.match(r"pkt_(in|out)(\d)_", name)
+        metadata = re.match(r"md(\d)_", name)
+        if packet:
+            want = "west" if packet.group(1) == "in" else "east"
+            box = boxes[int(packet.group(2))]
+            inside = box[1] <= y <= box[3]
+            where = f"beside slice {packet.group(2)}"
+        elif metadata:
+            if metadata_edge == "south":
+                want, inside, where = "south", True, ""
+            else:
+                low, high = channel_span(boxes, die, str(2 + int(metadata.group(1)) // 2))
+                want, inside, where = "west", low <= y <= high, f"at channel {2 + int(metadata.group(1)) // 2}"
+        elif name == "clk_core":
+            want, inside, where = "west", abs(y - middle) <= 2 * units, "at mid-height"
+        elif name.startswith(NORTH_PORTS) or name == "axi_aclk":
+            want, inside, where = "north", True, ""
+        else:
+            problems.append(f"pin {name} belongs to no group")
+            continue
+        if side != want or not inside:
+            problems.append(f"pin {name} at ({x}, {y}) should be on the {want} edge {where}".rstrip())
+
+
+def cells_off_slices(design, boxes, problems):
+    for name, item in design.components.items():
+        if item["master"] == "int_slice" or item["x"] is None:
+            continue
+        for box in boxes:
+            if box[0] <= item["x"] < box[2] and box[1] <= item["y"] < box[3]:
+                problems.append(f"cell {name} is placed over a slice at ({item['x']}, {item['y']})")
+                break
+
+
+def guides_over_slices(path, boxes, units, top_layer, problems):
+    """Global routes may use M7 alone over a slice, and nothing above the top layer.
+
+    Routes reach the slices' edge pins through the routing cells along the edge, so a
+    border of 2 um is left out.
+    """
+    allowed = {f"M{n}" for n in range(1, int(top_layer[1:]) + 1)}
+    border = 2 * units
+    count = 0
+    net = None
+    with open(path) as guides:
+        for line in guides:
+            words = line.split()
+            if len(words) == 1 and words[0] not in "()":
+                net = words[0]
+                continue
+            if len(words) != 5:
+                continue
+            count += 1
+            x0, y0, x1, y1 = (int(value) for value in words[:4])
+            layer = words[4]
+            if layer not in allowed:
+                problems.append(f"net {net} has a route on {layer}")
+            elif layer != "M7":
+                for box in boxes:
+                    if x0 > box[0] + border and x1 < box[2] - border and y0 > box[1] + border and y1 < box[3] - border:
+                        problems.append(f"net {net} runs on {layer} over a slice at ({x0}, {y0})")
+                        break
+    if not count:
+        fail(f"{path}: no guides")
+
+
+def check():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("--lef", required=True, help="slice abstract")
+    parser.add_argument("--metadata-edge", choices=("west", "south"), default="west")
+    parser.add_argument("--guides", help="global routes to check for layers")
+    parser.add_argument("--top-layer", default="M7")
+    options = parser.parse_args()
+    design = Def(options.def_file)
+    width, height, _ = read_lef_macro(options.lef, "int_slice")
+    problems = []
+    boxes = slices_in_column(design, width, height, problems)
+    pins_on_sides(design, boxes, options.metadata_edge, problems)
+    cells_off_slices(design, boxes, problems)
+    if options.guides:
+        guides_over_slices(options.guides, boxes, design.units, options.top_layer, problems)
+    if problems:
+        fail(f"{len(problems)} problems\n    " + "\n    ".join(problems[:40]))
+    notes = ["8 slices in R0 in one column, channels 10 to 12 um",
+             f"{len(design.pins)} pins on their edges, metadata pins {options.metadata_edge}",
+             "no cell over a slice"]
+    if options.guides:
+        notes.append(f"routes up to {options.top_layer}, over the slices on M7 alone")
+    return notes
+
+
+if __name__ == "__main__":
+    run(check)

@@ -1,0 +1,222 @@
+# Top floorplan: slice column, channels, strips, pins and unit fences
+
+source [file dirname [info script]]/common.tcl
+
+read_verilog $::env(TOP_NETLIST)
+link_design arouca_int
+read_sdc $::env(TOP_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site [[$db findMaster TAPCELL_ASAP7_75t_R] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
+set slice_master [$db findMaster int_slice]
+set slice_width [$slice_master getWidth]
+set slice_height [$slice_master getHeight]
+
+# Column geometry
+# Channel S lies below slice 0 and channel n just north of slice n. The spine turns in
+# channels 2 to 5, which get 12 um; the others get 10 um. Channels are whole rows. The
+# slices sit on a 0.432 um grid in x and 0.048 um in y, which puts their edge pins on
+# the top's M4 and M5 tracks, with at least 0.1 um between a slice and the nearest rail.
+# The core sits one row and four sites inside the die, so that rails and straps stay on it.
+set margin_x [expr {4 * $site_width}]
+set margin_y $row_height
+set slice_x [expr {int(ceil(12.0 * $dbu / 432)) * 432}]
+set die_width [expr {int(ceil(double($slice_x + $slice_width + 12 * $dbu) / $site_width)) * $site_width}]
+set slice_gap [expr {$dbu / 10}]
+set channel_names {S 0 1 2 3 4 5 6 7}
+set channel_um {10 10 10 12 12 12 12 10 10}
+set y $margin_y
+foreach name $channel_names um $channel_um {
+    set span [expr {$um * $dbu - 2 * $slice_gap}]
+    set rows [expr {$um == 12 ? int(floor(double($span) / $row_height)) : int(ceil(double($span) / $row_height))}]
+    set channel_low($name) $y
+    set channel_high($name) [expr {$y + $rows * $row_height}]
+    set y $channel_high($name)
+    if {$name ne "7"} {
+        set slice_index [expr {$name eq "S" ? 0 : $name + 1}]
+        set slice_y($slice_index) [expr {int(ceil(double($y + $slice_gap) / 48)) * 48}]
+        set top [expr {$slice_y($slice_index) + $slice_height + $slice_gap - $margin_y}]
+        set y [expr {$margin_y + int(ceil(double($top) / $row_height)) * $row_height}]
+    }
+}
+set die_height [expr {$y + $margin_y}]
+puts [format "die %.3f x %.3f um, west strip %.3f um, east strip %.3f um, slice %.3f x %.3f um" \
+    [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}] \
+    [expr {double($slice_x) / $dbu}] [expr {double($die_width - $slice_x - $slice_width) / $dbu}] \
+    [expr {double($slice_width) / $dbu}] [expr {double($slice_height) / $dbu}]]
+
+set die_um [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
+set core_um [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
+    [expr {double($die_width - $margin_x) / $dbu}] [expr {double($die_height - $margin_y) / $dbu}]]
+initialize_floorplan -die_area $die_um -core_area $core_um -site [$site getName]
+source $platform/openRoad/make_tracks.tcl
+
+# Slices, all R0
+for {set n 0} {$n < 8} {incr n} {
+    set slice [$block findInst u_slice_$n]
+    $slice setOrient R0
+    $slice setLocation $slice_x $slice_y($n)
+    $slice setPlacementStatus FIRM
+    odb::dbBlockage_create $block $slice_x $slice_y($n) [expr {$slice_x + $slice_width}] [expr {$slice_y($n) + $slice_height}]
+}
+
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x 0 -halo_width_y 0
+
+# Pins
+proc port_names {pattern} {
+    set names {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
+    }
+    return $names
+}
+proc span {low high} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    format "%.3f-%.3f" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]
+}
+
+for {set n 0} {$n < 8} {incr n} {
+    set low $slice_y($n)
+    set high [expr {$low + $slice_height}]
+    set_io_pin_constraint -pin_names [port_names pkt_in${n}_*] -region left:[span $low $high]
+    set_io_pin_constraint -pin_names [port_names pkt_out${n}_*] -region right:[span $low $high]
+}
+
+# Metadata pins enter at mid-west, two links to a channel mouth.
+for {set n 0} {$n < 8} {incr n} {
+    set mouth [expr {2 + $n / 2}]
+    set_io_pin_constraint -pin_names [port_names md${n}_*] -region left:[span $channel_low($mouth) $channel_high($mouth)]
+}
+
+set middle [expr {$die_height / 2}]
+set_io_pin_constraint -pin_names clk_core -region left:[span [expr {$middle - $dbu}] [expr {$middle + $dbu}]]
+
+set north {}
+foreach pattern {axi_* tod_* clk_tod rst_* scan_*} { lappend north {*}[port_names $pattern] }
+set_io_pin_constraint -pin_names $north -region top:*
+
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+
+# Unit fences
+# Each channel's units are fenced into their channel, and the fences are taken off after
+# the first legal placement so that repair and tree buffers can use any free row.
+# Channel 3 holds five metadata stages, each in a fifth of its width so that their inputs
+# from above and their outputs to slices 4 to 7 spread over all M7 tracks. Port 3's units
+# take the west fifth, next to the link 3 pins, which keeps their wires out of the rest of
+# the channel. Links 4 and 6 come next and links 5 and 7 last, so that each of channels 4
+# and 5 carries one link further east than the other.
+set fence_names {S 0 1 2 3 4 5 6 7 3_4 3_5 3_6 3_7}
+foreach name $channel_names {
+    set fence_box($name) [list $margin_x $channel_low($name) [expr {$die_width - $margin_x}] $channel_high($name)]
+}
+set band [expr {($die_width - 2 * $margin_x) / 5}]
+foreach name {3 3_4 3_6 3_5 3_7} position {0 1 2 3 4} {
+    set west [expr {$margin_x + $position * $band}]
+    set fence_box($name) [list $west $channel_low(3) [expr {$west + $band}] $channel_high(3)]
+}
+set md_stage_channel {0 0 1 1 2 2 3 3 4 3_4 5 3_5 6 3_6 7 3_7}
+set units {}
+for {set n 0} {$n < 8} {incr n} {
+    lappend units "gen_port\[$n\].u_md_stage" [dict get $md_stage_channel $n]
+    foreach unit {u_port_regs u_util_meter u_reg_bus_stage} { lappend units "gen_port\[$n\].$unit" $n }
+    foreach tap {stage3_port stage4_port} { lappend units "u_reset_pipeline.$tap\[$n\]" $n }
+}
+lappend units u_ts_spine.north 5 u_ts_spine.south 2 u_reset_pipeline.stage2_north 5 u_reset_pipeline.stage2_south 2
+foreach unit {u_axi_slave u_clock_divider u_global_regs u_tod_sync u_timestamp u_reset_core u_reset_axi u_reset_tod u_reset_pipeline} {
+    lappend units $unit 7
+}
+
+proc unit_prefix {name prefix} {
+    set plain [string map {\\ {}} $name]
+    expr {[string equal -length [string length $prefix] $plain $prefix] \
+          && ![string is alnum [string index $plain [string length $prefix]]]}
+}
+
+foreach name $fence_names {
+    set channel_region($name) [odb::dbRegion_create $block channel_$name]
+    $channel_region($name) setRegionType EXCLUSIVE
+    odb::dbBox_create $channel_region($name) {*}$fence_box($name)
+    set channel_group($name) [odb::dbGroup_create $channel_region($name) channel_$name]
+}
+set channel_of {}
+set free {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} continue
+    set channel ""
+    foreach {prefix unit_channel} $units {
+        if {[unit_prefix [$inst getName] $prefix]} {
+            set channel $unit_channel
+            break
+        }
+    }
+    if {$channel eq ""} {
+        lappend free $inst
+    } else {
+        dict set channel_of [$inst getName] $channel
+    }
+}
+
+# Synthesis flattens the combinational cells into anonymous names, so each of them joins
+# the channel that most of its neighbours belong to. Clock and wide nets cast no vote, nor
+# do the reset taps, which reach units in other channels.
+set reset_nets {}
+for {set depth 0} {$depth < 4} {incr depth} {
+    foreach inst [$block getInsts] {
+        set inverter [regexp {^(INV|BUF)} [[$inst getMaster] getName]]
+        if {![string match u_reset_* [$inst getName]] && !$inverter} continue
+        set input_reset 0
+        set outputs {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL"} continue
+            if {[$term getIoType] eq "OUTPUT"} {
+                lappend outputs [$net getName]
+            } elseif {[dict exists $reset_nets [$net getName]]} {
+                set input_reset 1
+            }
+        }
+        if {!$inverter || $input_reset} {
+            foreach name $outputs { dict set reset_nets $name 1 }
+        }
+    }
+}
+for {set round 0} {$round < 6 && [llength $free]} {incr round} {
+    set still_free {}
+    foreach inst $free {
+        set votes {}
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 24} continue
+            if {[dict exists $reset_nets [$net getName]]} continue
+            foreach other [$net getITerms] {
+                set name [[$other getInst] getName]
+                if {[dict exists $channel_of $name]} { dict incr votes [dict get $channel_of $name] }
+            }
+        }
+        if {[dict size $votes]} {
+            set ranked [lsort -stride 2 -index 1 -integer -decreasing $votes]
+            dict set channel_of [$inst getName] [lindex $ranked 0]
+        } else {
+            lappend still_free $inst
+        }
+    }
+    set free $still_free
+}
+
+dict for {name channel} $channel_of {
+    $channel_group($channel) addInst [$block findInst $name]
+}
+puts "fenced [dict size $channel_of] cells into channels, [llength $free] left free"
+foreach name $fence_names {
+    if {[llength [$channel_group($name) getInsts]] == 0} {
+        odb::dbGroup_destroy $channel_group($name)
+        odb::dbRegion_destroy $channel_region($name)
+    }
+}
+
+save_stage 1_floorplan

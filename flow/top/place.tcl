@@ -1,0 +1,162 @@
+# Top placement with ideal clocks
+
+source [file dirname [info script]]/common.tcl
+load_stage 2_pdn
+source $platform/setRC.tcl
+# The kit's wire values are fitted to blocks of short M2 and M3 wires. The top's long nets
+# run on M4 across the channels and on M7 over the slices, so its estimates take those.
+set_wire_rc -signal -layers {M4 M7}
+set_routing_layers -signal M2-M7 -clock M2-M7
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Port buffers
+# They are kept through every repair, because the ECO revision counts on moving the
+# metadata port buffers with their pins and nothing else.
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+buffer_ports -buffer_cell BUFx4_ASAP7_75t_R
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend port_buffers [$inst getName] }
+}
+
+# The metadata port buffers will sit at the turn of each link, where each drives up to
+# 200 um of M7, so they are made BUFx12f. The wires from the pins to them are
+# left unbuffered.
+set metadata_buffers {}
+foreach term [$block getBTerms] {
+    if {![regexp {^md(\d)_} [$term getName] -> link]} continue
+    foreach pin [[$term getNet] getITerms] {
+        replace_cell [[$pin getInst] getName] BUFx12f_ASAP7_75t_R
+        lappend metadata_buffers [list [$pin getInst] $term $link]
+    }
+    set_dont_touch [[$term getNet] getName]
+}
+set_dont_touch $port_buffers
+puts "[llength $port_buffers] port buffers, [llength $metadata_buffers] of them on metadata pins"
+
+# Global placement inside the fences
+global_placement -timing_driven -density 0.6
+detailed_placement
+
+# The fences have done their job once every unit is legal in its channel. Taking them off
+# lets repair buffers land in any free row, and the placed cells stay where they are.
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} { odb::dbRegion_destroy $region }
+}
+
+# Metadata port buffers
+# Each link turns east in the channel of its pins and runs on M7 to its stage. Its port
+# buffers sit at the turn, straight above or below the cells that they serve, and are
+# held there, so that the router sees one horizontal and one vertical run.
+set slice_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    list [$inst getName] [$box yMin] [$box yMax]
+}]]
+set core [$block getCoreArea]
+for {set n 0} {$n < 8} {incr n} {
+    set north [expr {$n < 7 ? [lindex $slice_boxes [expr {$n + 1}] 1] : [$core yMax]}]
+    set channel_middle($n) [expr {([lindex $slice_boxes $n 2] + $north) / 2}]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach entry $metadata_buffers {
+    lassign $entry buffer term link
+    set xs {}
+    foreach other [$buffer getITerms] {
+        set net [$other getNet]
+        if {$net eq "NULL" || $net eq [$term getNet] || [$net getSigType] ne "SIGNAL"} continue
+        foreach load [$net getITerms] {
+            if {[$load getInst] ne $buffer} { lappend xs [lindex [[$load getInst] getLocation] 0] }
+        }
+    }
+    if {![llength $xs]} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y $channel_middle([expr {2 + $link / 2}])
+    $buffer setLocation $x [expr {$y / $row_height * $row_height}]
+}
+detailed_placement
+foreach entry $metadata_buffers { [lindex $entry 0] setPlacementStatus FIRM }
+puts "[llength $metadata_buffers] metadata port buffers placed at their turn"
+
+# Repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# Timing
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 400 -sort_by_slack -format end > $out_dir/reports/place_endpoints.rpt
+report_checks -path_delay max -sort_by_slack -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+    > $out_dir/reports/place_setup.rpt
+report_checks -path_delay min -sort_by_slack > $out_dir/reports/place_hold.rpt
+report_tns > $out_dir/reports/place_summary.rpt
+report_wns >> $out_dir/reports/place_summary.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/reports/place_summary.rpt
+with_output_to_variable setup_findings { check_setup -verbose }
+set report [open $out_dir/reports/check_setup.rpt w]
+puts $report $setup_findings
+puts $report "end of report"
+close $report
+
+# Channel and strip use
+set slices [lsort -integer -index 0 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    list [[$inst getBBox] yMin] [[$inst getBBox] yMax] [[$inst getBBox] xMin] [[$inst getBBox] xMax]
+}]]
+set core [$block getCoreArea]
+set areas {}
+set low [$core yMin]
+foreach name {S 0 1 2 3 4 5 6 7} slice [concat $slices [list [list [$core yMax] 0 0 0]]] {
+    lappend areas "channel $name" [list [$core xMin] $low [$core xMax] [lindex $slice 0]]
+    set low [lindex $slice 1]
+}
+set first [lindex $slices 0]
+set last [lindex $slices end]
+lappend areas "west strip" [list [$core xMin] [lindex $first 0] [lindex $first 2] [lindex $last 1]]
+lappend areas "east strip" [list [lindex $first 3] [lindex $first 0] [$core xMax] [lindex $last 1]]
+
+set counts [dict create]
+foreach {name area} $areas { dict set counts "$name cells" 0; dict set counts "$name area" 0 }
+set top_cells 0
+set physical 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[string match TAPCELL* [$master getName]]} {
+        incr physical
+    } else {
+        incr top_cells
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {name area} $areas {
+        lassign $area x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            dict incr counts "$name cells"
+            dict incr counts "$name area" [expr {[$master getWidth] * [$master getHeight]}]
+            break
+        }
+    }
+}
+set report [open $out_dir/reports/place_use.rpt w]
+puts $report [format "%-12s %8s %10s %10s %6s" area cells "cell um2" "area um2" use]
+foreach {name area} $areas {
+    lassign $area x0 y0 x1 y1
+    set total [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+    set used [expr {double([dict get $counts "$name area"]) / $dbu / $dbu}]
+    puts $report [format "%-12s %8d %10.1f %10.1f %5.1f%%" $name [dict get $counts "$name cells"] $used $total [expr {100.0 * $used / $total}]]
+}
+puts $report "top instances (slices, taps and end caps aside): $top_cells"
+puts $report "port buffers: [llength $port_buffers]"
+puts $report "taps and end caps: $physical"
+close $report
+
+save_stage 3_place
