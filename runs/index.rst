@@ -1,0 +1,92 @@
+Run records
+===========
+
+One row per run that reached a stage worth recording. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and 28 ps of setup uncertainty, on ideal clocks
+before the clock tree and on estimated wires before routing. Hold, overflow
+and DRC are given once the stage that measures them has run (a dash means
+not measured). Area is the standard-cell area from the layout tool. Where a
+run used RTL that was not yet committed, the commit column names the first
+commit that holds it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - s01
+     - int_slice
+     - f0d81aa
+     - Global route
+     - -245.7
+     - -5,962.6
+     - -
+     - 0
+     - -
+     - 7,797 (synthesis)
+     - :doc:`s01_first_slice`
+   * - s02
+     - int_slice
+     - f0d81aa
+     - Placement
+     - -113.3
+     - -1,141
+     - -
+     - -
+     - -
+     - -
+     - :doc:`s01_first_slice`
+   * - s03
+     - int_slice
+     - f9a9ec6
+     - Placement
+     - +33.7
+     - 0
+     - -
+     - -
+     - -
+     - 6,252
+     - :doc:`s03_slice_timing`
+   * - s04
+     - int_slice
+     - 58d1a8d
+     - Synthesis (RECORD_WORDS 9 to 12)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`s04_record_words`
+   * - s05
+     - int_slice
+     - 2cbf491
+     - Sign-off (first whole run)
+     - +34.3
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 6,587
+     - :doc:`s05_slice_signoff`
+   * - s06
+     - int_slice
+     - 2cbf491
+     - Sign-off (grid at 2.7 um)
+     - +43.9
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,594
+     - :doc:`s05_slice_signoff`
+
