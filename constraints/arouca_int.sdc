@@ -103,14 +103,26 @@ set tod_in [get_ports {tod_time* tod_valid}]
 set_input_delay {*}$tod_outside -max $tod_delay $tod_in
 set_input_delay {*}$tod_outside -min 0 $tod_in
 
-# Scan ports, a fifth of the core period in both modes
+# Scan ports, a fifth of their clock's period in both modes
+# Chain 12 shifts the clk_tod registers, so its two ports are timed against clk_tod.
 set scan_delay [expr {0.2 * $core_period}]
-set scan_in_ports [get_ports [expr {$scan_en_free ? {scan_in* scan_en} : {scan_in*}}]]
-set scan_out_ports [get_ports scan_out*]
+set core_chains {0 1 2 3 4 5 6 7 8 9 10 11}
+set scan_in_names [lmap chain $core_chains { format {scan_in[%d]} $chain }]
+if {$scan_en_free} { lappend scan_in_names scan_en }
+set scan_in_ports [get_ports $scan_in_names]
+set scan_out_ports [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
+set tod_scan_in [get_ports {scan_in[12]}]
+set tod_scan_out [get_ports {scan_out[12]}]
 set_input_delay {*}$core_outside -max $scan_delay $scan_in_ports
 set_input_delay {*}$core_outside -min 0 $scan_in_ports
 set_output_delay {*}$core_outside -max $scan_delay $scan_out_ports
 set_output_delay {*}$core_outside -min 0 $scan_out_ports
+
+set tod_scan_delay [expr {0.2 * $tod_period}]
+set_input_delay {*}$tod_outside -max $tod_scan_delay $tod_scan_in
+set_input_delay {*}$tod_outside -min 0 $tod_scan_in
+set_output_delay {*}$tod_outside -max $tod_scan_delay $tod_scan_out
+set_output_delay {*}$tod_outside -min 0 $tod_scan_out
 if {$mode eq "func"} {
     # With scan_en low the scan inputs reach no register, but the slices' timing views
     # still carry arcs from their scan_in pins. Setup from the scan inputs is left out in

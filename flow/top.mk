@@ -9,9 +9,15 @@ TOP_SCRIPTS := flow/top
 # Slices come in as hard macros from their abstract.
 SLICE_ABSTRACT ?= $(BUILD)/int_slice/abstract
 SLICE_LEF ?= $(SLICE_ABSTRACT)/int_slice.lef
-SLICE_LIB ?= $(firstword $(wildcard $(SLICE_ABSTRACT)/int_slice*[sS][sS]*.lib) $(SLICE_ABSTRACT)/int_slice_ss.lib)
+SLICE_LIB ?= $(SLICE_ABSTRACT)/int_slice_SS.lib
 SLICE_LIB_SS = $(SLICE_LIB)
-SLICE_LIB_FF ?= $(firstword $(wildcard $(SLICE_ABSTRACT)/int_slice*[fF][fF]*.lib) $(SLICE_ABSTRACT)/int_slice_ff.lib)
+SLICE_LIB_FF ?= $(SLICE_ABSTRACT)/int_slice_FF.lib
+
+# Reset synchronizers and synchronizer first stages stay off the scan chains. The AXI
+# reset's own synchronizer into clk_core counts as a reset synchronizer.
+TOP_SCAN_EXCLUDE := u_reset_core.* u_reset_axi.* u_reset_tod.* *_sync.stage1* u_axi_slave.u_axi_reset_sync.*
+TOP_SCAN_CHAINS := 8:clk_core 9:clk_core 10:clk_core 11:clk_core 12:clk_tod
+export TOP_SCAN_EXCLUDE
 
 # The flow leaves scan_en free, so shift paths are timed and repaired too.
 SCAN_EN_FREE := 1
@@ -43,9 +49,9 @@ TOP_STAGE_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(SLICE_STAMP) $(TOP_SCRIPTS)/commo
 
 # The ECO trial takes the placed base, moves the metadata pins and their port buffers to
 # the south edge and routes again.
-$(TOP_DIR)/1_floorplan.odb: $(TOP_STAGE_INPUTS) $(TOP_SCRIPTS)/floorplan.tcl
+$(TOP_DIR)/1_floorplan.odb: $(TOP_STAGE_INPUTS) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/scan_swap.tcl
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SCRIPTS)/place.tcl
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl
 $(TOP_DIR)/eco/3_place.odb: $(TOP_DIR)/3_place.odb $(TOP_SCRIPTS)/eco_pins.tcl
 $(TOP_DIR)/3_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_SCRIPTS)/cts.tcl
 $(TOP_DIR)/4_groute.odb $(TOP_DIR)/eco/4_groute.odb: %/4_groute.odb: %/3_place.odb $(TOP_SCRIPTS)/groute.tcl
@@ -85,8 +91,17 @@ top-checks: $(TOP_DIR)/4_groute.odb
 	$(PYTHON) flow/checks/check_macros.py $(TOP_DIR)/3_place.def --lef $(SLICE_LEF) --master int_slice --count 8
 	$(PYTHON) flow/checks/check_power.py $(TOP_DIR)/reports/power_grid.txt $(TOP_DIR)/3_place.def --pin-layer M9
 	$(PYTHON) flow/checks/top_floorplan.py $(TOP_DIR)/3_place.def --lef $(SLICE_LEF) --guides $(TOP_DIR)/4_groute.guide
+	$(PYTHON) flow/checks/top_scan.py $(TOP_DIR)/3_place.def --lef $(SLICE_LEF) --chains $(TOP_SCAN_CHAINS) \
+		--exclude '$(TOP_SCAN_EXCLUDE)'
 
 .PHONY: top-checks-eco
 top-checks-eco: $(TOP_DIR)/eco/4_groute.odb
 	$(PYTHON) flow/checks/top_floorplan.py $(TOP_DIR)/eco/3_place.def --lef $(SLICE_LEF) --metadata-edge south \
 		--guides $(TOP_DIR)/eco/4_groute.guide
+
+# picture of the placed top, about 300 pixels wide
+$(TOP_DIR)/3_place_small.png: $(TOP_DIR)/3_place.def $(TOP_SCRIPTS)/picture.tcl
+	PICTURE_RESOLUTION=0.77 $(call picture,$(TOP_SCRIPTS)/picture.tcl,$<,$@) 2>&1 | tee $(TOP_DIR)/picture.log
+
+.PHONY: top-picture
+top-picture: $(TOP_DIR)/3_place_small.png

@@ -4,6 +4,7 @@ source [file dirname [info script]]/common.tcl
 
 read_verilog $::env(TOP_NETLIST)
 link_design arouca_int
+source [file dirname [info script]]/scan_swap.tcl
 read_sdc $::env(TOP_SDC)
 
 set db [ord::get_db]

@@ -38,7 +38,8 @@ set_dont_touch $port_buffers
 puts "[llength $port_buffers] port buffers, [llength $metadata_buffers] of them on metadata pins"
 
 # Global placement inside the fences
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -routability_driven -density 0.6
+source [file dirname [info script]]/scan_stitch.tcl
 detailed_placement
 
 # The fences have done their job once every unit is legal in its channel. Taking them off
@@ -50,9 +51,14 @@ foreach group [$block getGroups] {
 }
 
 # Metadata port buffers
-# Each link turns east in the channel of its pins and runs on M7 to its stage. Its port
-# buffers sit at the turn, straight above or below the cells that they serve, and are
-# held there, so that the router sees one horizontal and one vertical run.
+# Links 4 to 7 turn east in the channel of their pins and run down M7 to their stages in
+# channel 3. Their port buffers sit at the turn, straight above the cells that they serve.
+# Links 0 to 3 run down the west strip and turn east in the channel of their own stage.
+# Their port buffers stand in the west strip beside the slice, just south of that channel,
+# so that they take no room in it. Turning links 0 to 2 at their pins put three links into
+# channels 2 and 3 besides the stages' own wiring, more than the horizontal tracks of a
+# 12 um channel can carry once the slices block M2 to M6 up to their edges. The buffers
+# are held in place, so that the router sees one horizontal and one vertical run.
 set slice_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -64,6 +70,7 @@ for {set n 0} {$n < 8} {incr n} {
     set channel_middle($n) [expr {([lindex $slice_boxes $n 2] + $north) / 2}]
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set west_turn [expr {3 * $dbu}]
 foreach entry $metadata_buffers {
     lassign $entry buffer term link
     set xs {}
@@ -75,8 +82,13 @@ foreach entry $metadata_buffers {
         }
     }
     if {![llength $xs]} continue
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y $channel_middle([expr {2 + $link / 2}])
+    if {$link < 4} {
+        set x [expr {[$core xMin] + $west_turn}]
+        set y [expr {[lindex $slice_boxes $link 2] - $west_turn}]
+    } else {
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y $channel_middle([expr {2 + $link / 2}])
+    }
     $buffer setLocation $x [expr {$y / $row_height * $row_height}]
 }
 detailed_placement
