@@ -21,3 +21,10 @@ ci-function:
 ci-early: $(SLICE_DIR)/3_3_place.odb slice-abstract top-synth
 	$(SIGNOFF) run signoff/int_slice.toml --early $(SLICE_DIR)/3_3_place.def --out $(CI_DIR)/int_slice_early -j $(CI_CORES)
 	$(SIGNOFF) run signoff/arouca_int.toml --early $(TOP_NETLIST) --out $(CI_DIR)/arouca_int_early -j $(CI_CORES)
+
+# small layout pictures for the documents, from the latest layouts
+.PHONY: doc-images
+doc-images:
+	mkdir -p doc/images
+	PICTURE_RESOLUTION=0.4 $(call picture,$(SLICE_SCRIPTS)/picture.tcl,$(SLICE_DIR)/6_final.def,doc/images/int_slice_layout.png)
+	PICTURE_RESOLUTION=1.4 $(call picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/3_place.def,doc/images/arouca_int_layout.png)

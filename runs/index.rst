@@ -89,4 +89,37 @@ commit that holds it.
      - 0
      - 6,594
      - :doc:`s05_slice_signoff`
+   * - s07
+     - int_slice
+     - 2cbf491
+     - Sign-off, SIGNOFF PASS
+     - +43.9
+     - 0
+     - +8.6 (FF)
+     - 0
+     - 0
+     - 6,594
+     - :doc:`s07_slice_pass`
+   * - t02
+     - arouca_int
+     - a4e45f3
+     - Global route, ECO trial
+     - -159.9
+     - -2,628
+     - -
+     - 77 (ECO 8,190)
+     - -
+     - -
+     - :doc:`t02_top_first`
+   * - t03
+     - arouca_int
+     - a4e45f3
+     - Global route, ECO trial
+     - -7.5
+     - -18.1
+     - -
+     - 2 (ECO 69,683)
+     - -
+     - 4,619 (movable)
+     - :doc:`t02_top_first`
 
