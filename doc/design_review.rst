@@ -168,3 +168,17 @@ record where there is one.
      - The E flag is mask 0x04, after the 4-bit version and the D flag.
      - Model and bench header cases with RHC = 0.
      - Fixed; passed (run ``headers``)
+   * - D3
+     - Serious
+     - Found at the top's first global routes. With the routed slice abstract
+       blocking M1 to M6 over the slices, only the channels carry horizontal
+       top routing. The base overflowed by 10,122 and the ECO trial by
+       10,729, mostly in channel 3 (five metadata stages) and channel 7, and
+       repair on routed wires tripled it.
+     - Links 0 to 3 run down the west strip and turn east in their own
+       stage's channel (a change to the plan, not yet reviewed). Open: fewer
+       cells or links in channel 3, or open pin-access borders in the slice
+       abstract.
+     - Global route of the base and ECO tops with no overflow.
+     - Open (run t04)
+

@@ -292,6 +292,13 @@ climb M7 to slices 4 to 7 (at most about 350 um, one full cycle). Channel 3
 then holds five stages, about 900 um2 of cells in 1,870 um2, so its density is
 watched at placement.
 
+The first global routes of the top showed the channels as the limit, because
+the routed slice abstract blocks M1 to M6 over every slice. Links 0 to 3
+therefore run down the west strip from their pins, with their port buffers
+beside the slice, and turn east in the channel of their own stage, so that
+channels 2 and 3 carry only the links whose stages they hold. This departs from
+the first floorplan and awaits its review (the design review table, D3).
+
 In the ECO revision the md pins move to the south edge. The runs go straight
 north on M7 to the same stages (at most about 360 um), the port buffers move
 with the pins, and no flop moves. The densest cut carries about 1,550 md bits

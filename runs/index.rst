@@ -122,4 +122,15 @@ commit that holds it.
      - -
      - 4,619 (movable)
      - :doc:`t02_top_first`
+   * - t04
+     - arouca_int
+     - 53b11c9
+     - Global route, ECO trial
+     - -6.4
+     - -6.4
+     - -
+     - 10,122 (ECO 10,729)
+     - -
+     - -
+     - :doc:`t04_top_scan_route`
 
