@@ -223,6 +223,12 @@ Slice
    * - Layers
      - M1 to M6
 
+The first synthesis gave about 33,000 cells per slice instead of 26,000
+(about 6,600 um2 of cells after scan and repair), so the core was sized again
+at 183.65 x 91.80 um (die 185.81 x 93.96 um), still about 2 to 1. Sign-off
+reads 50.5% utilization on the routed slice, counting macros and the cells
+that repair and the clock tree added after sizing.
+
 The macros stand in two rows of four in the middle third, against the north
 and south core edges, with their pins facing west toward the write and read
 logic. Read data crosses the macros on M5 and M6 to the merge in the east
@@ -274,6 +280,10 @@ and M7.
        (616 + 98 = 714)
    * - Layers
      - M1 to M7, with M7 only (vertical) over the slices, M8 and M9 power
+
+With the measured slice the die is 209.95 x 850.77 um (4.05 to 1), with
+strips of 12.1 and 12.0 um and channels of 10 to 12 um. Over a slice the top
+then has 185.8 / 0.064 = 2,904 M7 tracks.
 
 Horizontal top routing runs only in the channels, on M4 and M6 (208 + 156 =
 364 tracks in 10 um, 437 in 12 um) plus short M2. Over a slice the top has M7
