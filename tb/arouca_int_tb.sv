@@ -855,6 +855,29 @@ module arouca_int_tb;
     else
       axi_reset_edges <= axi_reset_edges + 1;
 
+  // Heads of packets that get a record hold credits back while their metadata
+  // is missing. One more credit is allowed while a packet is in progress,
+  // because its next beat can't be a head. The bench counts a head one edge
+  // after it drives the beat and takes metadata at the top's pins, so its
+  // count never runs ahead of the slice's own.
+  localparam int HEAD_LIMIT = 8;
+  bit watch_heads;
+
+  function automatic int heads_waiting(int p, bit inserted_only);
+    int heads;
+    heads = 0;
+    for (int i = md_index[p]; i < send_index[p] + (beat_index[p] > 0 ? 1 : 0) && i < plan[p].size(); i++)
+      heads += !inserted_only || plan[p][i].kind == KIND_INSERTED;
+    return heads;
+  endfunction
+
+  function automatic void check_head_limit(int p);
+    int heads;
+    heads = heads_waiting(p, 1);
+    if (judge && in_link[p] === 1'b1 && credits[p] + heads - (beat_index[p] > 0 ? 1 : 0) > HEAD_LIMIT)
+      fail($sformatf("port %0d: %0d credits out with %0d heads waiting for metadata", p, credits[p], heads));
+  endfunction
+
   // clk_core process: all ports
   always @(posedge clk_core) begin
     cycle++;
@@ -866,6 +889,8 @@ module arouca_int_tb;
       port_metadata(p);
       port_input(p);
       port_output(p);
+      if (watch_heads)
+        check_head_limit(p);
     end
   end
 
@@ -1188,14 +1213,17 @@ module arouca_int_tb;
     return send_index[p] >= plan[p].size() && expected_packets[p].size() == 0 && !in_packet[p];
   endfunction
 
+  function automatic bit all_drained();
+    for (int p = 0; p < 8; p++)
+      if (!port_drained(p))
+        return 0;
+    return 1;
+  endfunction
+
   task automatic wait_drained(int settle = 40);
-    bit done;
-    do begin
+    do
       @(posedge clk_core);
-      done = 1;
-      for (int p = 0; p < 8; p++)
-        done &= port_drained(p);
-    end while (!done);
+    while (!all_drained());
     repeat (settle) @(posedge clk_core);
   endtask
 
@@ -1374,6 +1402,8 @@ module arouca_int_tb;
                segment_seen[p][0], segment_seen[p][1], segment_seen[p][2], segment_seen[p][3]);
     check_credits_idle();
     check_counters();
+
+    head_positions();
   endtask
 
   // Header cases from the reference model, then the UDP port and enable cases
@@ -1575,6 +1605,10 @@ module arouca_int_tb;
     int read_edge;
     int n;
     bit [15:0] bitmap;
+    bit [15:0] clears [7];
+    tb_config settings;
+    int_options options;
+    tb_packet packet;
 
     // reset values
     expect_reg(REG_BLOCK_ID, BLOCK_ID_VALUE, '1, "BLOCK_ID");
@@ -1666,20 +1700,54 @@ module arouca_int_tb;
         plan[p].push_back(new_packet(p, 128 + 70 * k, bitmap, 0, 5));
         plan[p][plan[p].size()-1].error = k == 4;
       end
+    // one hop exceeded and one plain packet, so every counter moves and RX_PACKETS is odd
+    options = new();
+    options.rhc = 0;
+    for (int p = 0; p < 8; p++) begin
+      packet = new();
+      make_int_packet(packet, 200, options);
+      add_packet(p, packet);
+      packet = new();
+      make_plain_packet(packet, 90);
+      add_packet(p, packet);
+    end
     wait_drained();
     check_counters();
     check_counters();
-    for (int p = 0; p < 8; p++) begin
-      write_reg(port_reg(p, RX_PACKETS), 32'h1);
-      write_reg(port_reg(p, TX_BYTES), 32'hFFFF_FFFF);
-      write_reg(port_reg(p, INSERTED), 32'h0);
-      write_reg(port_reg(p, HOP_EXCEEDED), 32'h5);
-      write_reg(port_reg(p, UNSUPPORTED), 32'h0);
-      write_reg(port_reg(p, ERRORED), 32'h0);
-      write_reg(port_reg(p, OVERFLOW), 32'h0);
-      reset_port_counts(p);
+
+    // PORT_CTRL next to counters that are not zero
+    settings = default_config();
+    for (int p = 0; p < 8; p++)
+      settings.insert_enable[p] = p % 2 == 1;
+    configure(settings);
+    for (int p = 0; p < 8; p++)
+      expect_reg(port_reg(p, PORT_CTRL), {31'h0, settings.insert_enable[p]}, 32'h1,
+                 $sformatf("port %0d PORT_CTRL with %0d packets counted", p, count_rx[p]));
+
+    // one clear at a time, the other counters kept
+    clears[0] = RX_PACKETS;
+    clears[1] = TX_BYTES;
+    clears[2] = INSERTED;
+    clears[3] = HOP_EXCEEDED;
+    clears[4] = UNSUPPORTED;
+    clears[5] = ERRORED;
+    clears[6] = OVERFLOW;
+    foreach (clears[c]) begin
+      for (int p = 0; p < 8; p++) begin
+        write_reg(port_reg(p, clears[c]), c % 2 == 0 ? 32'hFFFF_FFFF : 32'(c));
+        case (clears[c])
+          RX_PACKETS: count_rx[p] = 0;
+          TX_BYTES: count_tx_bytes[p] = 0;
+          INSERTED: count_inserted[p] = 0;
+          HOP_EXCEEDED: count_hop[p] = 0;
+          UNSUPPORTED: count_unsupported[p] = 0;
+          ERRORED: count_errored[p] = 0;
+          default: count_overflow[p] = 0;
+        endcase
+      end
+      check_counters();
     end
-    check_counters();
+    configure(default_config());
 
     // High words follow the last low word read on the port. Counting never
     // lifts a high word off zero here (TX_BYTES would need 4 GB), so the
@@ -1843,6 +1911,8 @@ module arouca_int_tb;
     wait_drained();
     check_credits_idle();
     check_counters();
+
+    heads_held();
   endtask
 
   // A one-beat packet without metadata, sent with no credit out
@@ -2206,6 +2276,132 @@ module arouca_int_tb;
     repeat (200) @(posedge clk_core);
     tod_load(64'h0000_0020_0000_0000);
     wait_drained();
+    check_counters();
+  endtask
+
+  // Kinds: 0 plain, 1 hop exceeded, 2 unsupported, 3 other UDP port, 4 inserted.
+  // Port 7 has INSERT_ENABLE low in heads_held, so its INT packets pass unchanged.
+  function automatic tb_packet kind_packet(int p, int kind, int length);
+    tb_packet packet;
+    int_options options;
+    options = new();
+    options.vlan = $urandom_range(0, 1);
+    options.ihl = $urandom_range(5, 8);
+    options.bitmap = bitmap_of_words($urandom_range(1, RECORD_WORDS));
+    case (kind)
+      0: begin
+        packet = new();
+        make_plain_packet(packet, length);
+      end
+      1: options.rhc = 0;
+      2: options.bitmap = ALL_BITS_BITMAP;
+      3: options.udp_port = 16'h4321;
+      default: ;
+    endcase
+    if (kind != 0) begin
+      packet = new();
+      if (length < (options.vlan ? 18 : 14) + 4 * options.ihl + 24)
+        length = (options.vlan ? 18 : 14) + 4 * options.ihl + 24;
+      make_int_packet(packet, length, options);
+    end
+    packet.group = -1;
+    add_packet(p, packet);
+    return packet;
+  endfunction
+
+  task automatic wait_inputs_quiet();
+    int quiet;
+    int sent;
+    int last;
+    quiet = 0;
+    last = -1;
+    while (quiet < 40) begin
+      @(posedge clk_core);
+      sent = 0;
+      for (int p = 0; p < 8; p++)
+        sent += beats_sent[p];
+      quiet = sent == last ? quiet + 1 : 0;
+      last = sent;
+    end
+  endtask
+
+  // Credit hold against heads that wait for metadata
+  task automatic heads_held();
+    tb_config settings;
+    int heads;
+
+    settings = default_config();
+    settings.insert_enable[7] = 0;
+    configure(settings);
+    watch_heads = 1;
+
+    // metadata held: exactly 8 heads of 1 to 3 beats get in
+    for (int p = 0; p < 7; p++) begin
+      hold_md[p] = 1;
+      for (int n = 0; n < 12; n++)
+        void'(kind_packet(p, 4, 60 + 64 * ((p + n) % 3) + 3 * n));
+    end
+    wait_inputs_quiet();
+    for (int p = 0; p < 7; p++) begin
+      heads = heads_waiting(p, 0);
+      if (heads != HEAD_LIMIT || credits[p] != 0)
+        fail($sformatf("port %0d: %0d heads in and %0d credits out with their metadata held, expected %0d and none",
+                       p, heads, credits[p], HEAD_LIMIT));
+      hold_md[p] = 0;
+    end
+    wait_drained();
+    check_credits_idle();
+
+    // mixed kinds, metadata held and let go at random
+    for (int p = 0; p < 8; p++) begin
+      credit_delay[p] = 1 + p % 3;
+      stall_percent[p] = 15;
+      for (int n = 0; n < 60; n++)
+        void'(kind_packet(p, $urandom_range(0, 4), $urandom_range(60, 400)));
+    end
+    while (!all_drained()) begin
+      @(posedge clk_core);
+      for (int p = 0; p < 8; p++)
+        if ($urandom_range(0, 99) < 3)
+          hold_md[p] = !hold_md[p] && send_index[p] < plan[p].size();
+    end
+    wait_drained();
+    check_credits_idle();
+    check_counters();
+    watch_heads = 0;
+    configure(default_config());
+  endtask
+
+  // Stack head at 58 to 102, records of 1 to 9 words, the end in every word
+  task automatic head_positions();
+    tb_packet packet;
+    int_options options;
+    int head;
+    int length;
+
+    options = new();
+    for (int p = 0; p < 8; p++)
+      for (int vlan = 0; vlan < 2; vlan++)
+        for (int ihl = 5; ihl <= 15; ihl++)
+          for (int words = 1; words <= RECORD_WORDS; words++) begin
+            if ($urandom_range(0, 1) == 1) begin
+              packet = new();
+              make_plain_packet(packet, $urandom_range(60, 140));
+              packet.group = -1;
+              add_packet(p, packet);
+            end
+            options.vlan = vlan;
+            options.ihl = ihl;
+            options.bitmap = bitmap_of_words(words);
+            head = (vlan ? 18 : 14) + 4 * ihl + 24;
+            length = head + $urandom_range(0, 130);
+            packet = new();
+            make_int_packet(packet, length, options);
+            packet.group = -1;
+            add_packet(p, packet);
+          end
+    wait_drained();
+    check_credits_idle();
     check_counters();
   endtask
 
