@@ -37,7 +37,8 @@ recorded its figures in ``runs/signoff.csv``.
    * - Cells (synthesis, logic), placed cells
      - 32,676, 32,518, 42,061
    * - Mutants, coverage
-     - 27 of 30 and 19 of 20 caught, lines and branches 100%
+     - 27 of 30 and 19 of 20 caught (20 of 20 with the later bench of
+       commit 9611e14), lines and branches 100%
 
 Notes that the run printed and that limit what it shows: the register files
 have a typical view only, so paths through them and their power are estimates;
@@ -46,7 +47,12 @@ of the RTL check rest on 20,000 random cycles (the UDP checksum partial sums
 in ``hdr_update``); the slice is judged alone, so flat skew and the top's
 share of the drop are not part of this run.
 
-Mutants that survived, each owed a better test: ``u_merge.code[8]`` stuck at
-1, the header-leaving term of the credit hold-back inverted,
-``reg_addr[2]`` stuck at 1 in the ``RX_PACKETS`` decode (an address that the
-top never sends to a slice), and the clear decode of ``ERRORED`` inverted.
+Mutants that survived in this run: ``u_merge.code[8]`` stuck at 1, the
+header-leaving term of the credit hold-back inverted, ``reg_addr[2]`` stuck at
+1 in the ``RX_PACKETS`` decode, and the clear decode of ``ERRORED`` inverted.
+The bench then cleared the counters one at a time and read them all after each
+clear, which catches the last one (control draw 20 of 20). The other three
+stay, each checked by hand against the bench's traces: the decode one only
+changes the answer to a word that the top never sends to a slice, the
+header-leaving one returns a held credit one cycle later, which the interface
+leaves open, and the merge select changed no output bit in any run.
