@@ -45,3 +45,10 @@ yaml_list = $(subst $(space),$(comma)$(space),$(strip $(1)))
 
 # $(call picture,SCRIPT,DEF,PNG)
 picture = PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit $(1)
+
+# $(call gate_simulation,FILE_LIST,TOP,LOG)
+# A netlist with the kit's cell models, untimed and from unknown state. The
+# run exits 1 on $error.
+SIM_TOOL := poppy
+SIM_THREADS ?= 4
+gate_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --seed 1 2>&1 | tee $(3)
