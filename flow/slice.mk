@@ -222,3 +222,18 @@ $(SLICE_DIR)/%.png: $(SLICE_DIR)/%.def $(SLICE_SCRIPTS)/picture.tcl
 
 .PHONY: slice-pictures
 slice-pictures: $(SLICE_DIR)/2_3_pdn.png $(SLICE_DIR)/3_3_place.png $(SLICE_DIR)/6_final.png
+
+# scan shift simulation
+# Reads the final netlist and the stitch report as they stand, so it never
+# starts a layout stage. SCAN_SIM_NETLIST and SCAN_SIM_DIR point it at
+# another netlist.
+SCAN_SIM_NETLIST ?= $(SLICE_DIR)/6_final.v
+SCAN_SIM_DIR ?= $(BUILD)/scan_sim/final
+SCAN_SIM_CHAINS := $(SLICE_DIR)/reports/scan_chains.txt
+
+.PHONY: slice-scan-sim
+slice-scan-sim:
+	$(PYTHON) flow/checks/scan_shift.py prepare --netlist $(SCAN_SIM_NETLIST) --chains $(SCAN_SIM_CHAINS) \
+		--models $(PLATFORM)/verilog/stdcell --out $(SCAN_SIM_DIR) rtl/models/fakeregfile_64x64.sv tests/scan/scan_shift_tb.sv
+	$(call gate_simulation,$(SCAN_SIM_DIR)/files.f,scan_shift_tb,$(SCAN_SIM_DIR)/sim.log)
+	$(PYTHON) flow/checks/scan_shift.py judge --chains $(SCAN_SIM_CHAINS) --log $(SCAN_SIM_DIR)/sim.log
