@@ -28,3 +28,16 @@ doc-images:
 	mkdir -p doc/images
 	PICTURE_RESOLUTION=0.4 $(call picture,$(SLICE_SCRIPTS)/picture.tcl,$(SLICE_DIR)/6_final.def,doc/images/int_slice_layout.png)
 	PICTURE_RESOLUTION=1.4 $(call picture,$(TOP_SCRIPTS)/picture.tcl,$(TOP_DIR)/3_place.def,doc/images/arouca_int_layout.png)
+
+# every level from a clean checkout as far as its flow reaches, then sign-off
+# and the project's own checks; the top stops at global route until its
+# channels route, so its layout checks fail and stand in signoff/pending
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top
+
+signoff-slice: slice-gds slice-abstract slice-checks
+	$(MAKE) slice-scan-sim
+	$(SIGNOFF) run signoff/int_slice.toml -j $(CI_CORES)
+
+signoff-top: signoff-slice top-groute top-groute-eco
+	$(SIGNOFF) run signoff/arouca_int.toml -j $(CI_CORES)
