@@ -32,8 +32,12 @@ doc-images:
 # every level from a clean checkout as far as its flow reaches, then sign-off
 # and the project's own checks; the top stops at global route until its
 # channels route, so its layout checks fail and stand in signoff/pending
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top
+.PHONY: signoff signoff-slice signoff-top signoff-own
+signoff: signoff-slice signoff-top signoff-own
+
+# SLVT share per level and for the block (eight slices and the top)
+signoff-own:
+	$(PYTHON) flow/checks/slvt_share.py int_slice=$(SLICE_DIR)/6_final.v:8 arouca_int=$(TOP_DIR)/6_final.v
 
 signoff-slice: slice-gds slice-abstract slice-checks
 	$(MAKE) slice-scan-sim
