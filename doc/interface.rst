@@ -143,8 +143,11 @@ never has more than 64 credits out.
 The slice keeps the parsed headers of at most 8 packets that wait for the
 merge. It holds a credit back while the credits already out, together with
 those headers and the packets still being parsed, could reach 8, because each
-credit may carry the first beat of a new packet. A held credit is returned as
-soon as a header leaves for the merge. With the egress pipeline sending within
+credit may carry the first beat of a new packet. Packets that pass unchanged
+(not INT, or unsupported) keep no parsed header and do not count. A held
+credit is returned as soon as a header leaves for the merge, and while a
+packet is part-way in, one more credit may be out, since its next beat cannot
+start a packet. With the egress pipeline sending within
 three cycles of a credit, this does not slow a port at any packet length from
 128 bytes. When no packet is in the slice, 8 credits are out. The slice
 ignores ``pkt_in{n}_valid`` while its link is low. A beat that arrives with no
