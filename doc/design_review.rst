@@ -50,7 +50,7 @@ record where there is one.
        channels there), stages of links 4 to 7 in channel 3 reached over M7.
      - Global route of the base and ECO tops with slice abstracts, pins and
        stages placed: no overflow, M7 use at the densest cut recorded.
-     - Base global route: M7 use at the densest cut 48.5% (over slice 4). ECO trial route not yet clean (run t02)
+     - M7 use at the densest cut 33.2% over slice 4 in the base and 30.5% over slice 0 in the ECO trial, but both routes still overflow in the channels (run t04, finding D3); open
    * - R4
      - Serious
      - A clock trunk from the mid-west pin puts far slices about 155 ps after
@@ -80,7 +80,7 @@ record where there is one.
      - Feed points are bump pad areas on the M9 straps, each rail's bumps at
        most 50 um apart, split 0.5% to the slice and 2.5% to the top.
      - IR sign-off at both levels on the sustained workload.
-     - Slice drop 3.4% against its 0.5% share (slice sign-off s05); open
+     - Slice 0.41% (VDD) and 0.40% (VSS) of its 0.5% share after a denser grid (run s07, from 3.4% in s05); the top's share not yet run
    * - R7
      - Moderate
      - Counters in ``clk_axi`` miss half of the single-cycle core events.
