@@ -52,3 +52,7 @@ picture = PICTURE_DEF=$(2) PICTURE_PNG=$(3) QT_QPA_PLATFORM=offscreen openroad -
 SIM_TOOL := poppy
 SIM_THREADS ?= 4
 gate_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) -nospecify --threads $(SIM_THREADS) --seed 1 2>&1 | tee $(3)
+
+# $(call rtl_simulation,FILE_LIST,TOP,LOG,PLUSARGS)
+# RTL from unknown state, four-valued. The run exits 1 on $error.
+rtl_simulation = $(SIM_TOOL) sim -f $(1) --top $(2) --threads $(SIM_THREADS) --seed 1 $(4) 2>&1 | tee $(3)
