@@ -45,3 +45,19 @@ signoff-slice: slice-gds slice-abstract slice-checks
 
 signoff-top: signoff-slice top-groute top-groute-eco
 	$(SIGNOFF) run signoff/arouca_int.toml -j $(CI_CORES)
+
+# top-level RTL from unknown state through the three resets, then no X or Z
+# on the control outputs. XCHECK_REPLACE (ORIGINAL=COPY) simulates a changed
+# copy of a design file, and XCHECK_ARGS passes plusargs to the bench.
+XCHECK_DIR ?= $(BUILD)/xcheck/rtl
+XCHECK_REPLACE ?=
+XCHECK_ARGS ?=
+
+.PHONY: reset-xcheck
+reset-xcheck:
+	rm -f $(XCHECK_DIR)/sim.log
+	$(PYTHON) flow/checks/reset_xcheck.py prepare --out $(XCHECK_DIR) $(foreach swap,$(XCHECK_REPLACE),--replace $(swap))
+	status=0; \
+	$(call rtl_simulation,$(XCHECK_DIR)/files.f,reset_xcheck_tb,$(XCHECK_DIR)/sim.log,$(XCHECK_ARGS)) > /dev/null || status=$$?; \
+	$(PYTHON) flow/checks/reset_xcheck.py judge --log $(XCHECK_DIR)/sim.log; \
+	if [ $$status -ne 0 ]; then echo "FAIL simulation exit status $$status"; exit 1; fi
