@@ -6,7 +6,7 @@ CI_CORES ?= 6
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-model ci-function ci-early
-ci: ci-model ci-function ci-flow ci-early
+ci: ci-model ci-function ci-flow ci-early reset-xcheck
 
 # reference model's own tests
 ci-model:
@@ -36,7 +36,7 @@ doc-images:
 signoff: signoff-slice signoff-top signoff-own
 
 # SLVT share per level and for the block (eight slices and the top)
-signoff-own:
+signoff-own: reset-xcheck
 	$(PYTHON) flow/checks/slvt_share.py int_slice=$(SLICE_DIR)/6_final.v:8 arouca_int=$(TOP_DIR)/6_final.v
 
 signoff-slice: slice-gds slice-abstract slice-checks

@@ -84,6 +84,16 @@ module pkt_out_stage (
   always_ff @(posedge clk) begin
     if (push) begin
       entry_data[tail] <= in_data;
+    end
+  end
+
+  // The flags are reset so that the pins never show an unknown flag, even
+  // while valid is low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_flags[0] <= '0;
+      entry_flags[1] <= '0;
+    end else if (push) begin
       entry_flags[tail] <= {in_sop, in_sop_segment, in_eop, in_eop_byte, in_error};
     end
   end
