@@ -181,4 +181,13 @@ record where there is one.
        abstract.
      - Global route of the base and ECO tops with no overflow.
      - Open (run t04)
+   * - D4
+     - Moderate
+     - Found by the four-state reset check. The packet-out flags
+       (``sop``, ``sop_segment``, ``eop``, ``eop_byte``, ``error``) of every
+       port stayed unknown after reset while ``valid`` was low, since the
+       output queue's flag entries had no reset.
+     - The flag entries are reset.
+     - Four-state reset check, 96 of 96 control outputs known after reset.
+     - Fixed; passed
 
