@@ -51,7 +51,8 @@ TOP_STAGE_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(SLICE_STAMP) $(TOP_SCRIPTS)/commo
 # the south edge and routes again.
 $(TOP_DIR)/1_floorplan.odb: $(TOP_STAGE_INPUTS) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/scan_swap.tcl
 $(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/1_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl \
+	$(wildcard $(FLOW_HOOKS)/top_place.tcl)
 $(TOP_DIR)/eco/3_place.odb: $(TOP_DIR)/3_place.odb $(TOP_SCRIPTS)/eco_pins.tcl
 $(TOP_DIR)/3_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_SCRIPTS)/cts.tcl
 $(TOP_DIR)/4_groute.odb $(TOP_DIR)/eco/4_groute.odb: %/4_groute.odb: %/3_place.odb $(TOP_SCRIPTS)/groute.tcl

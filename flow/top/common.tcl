@@ -15,6 +15,13 @@ foreach lib [concat $::env(LAYOUT_LIBS_$corner) $::env(SLICE_LIB_$corner)] {
 }
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQ* DHLx* DLLx*}
 
+# The layout tool's own commands stand in the hooks, called by name at fixed points
+proc run_hook {name} {
+    if {![info exists ::env(FLOW_HOOKS)]} return
+    set file [file join $::env(FLOW_HOOKS) $name.tcl]
+    if {[file exists $file]} { uplevel #0 [list source $file] }
+}
+
 proc load_stage {name} {
     global out_dir
     read_db $out_dir/$name.odb

@@ -38,6 +38,10 @@ set_dont_touch $port_buffers
 puts "[llength $port_buffers] port buffers, [llength $metadata_buffers] of them on metadata pins"
 
 # Global placement inside the fences
+# The hook turns off repair against crosstalk for this and every later step. Without it
+# repair buffers every net into or over a slice (about 18,000 buffers after global route),
+# which no sign-off limit asks for and which the channels cannot route.
+run_hook top_place
 global_placement -timing_driven -routability_driven -density 0.6
 source [file dirname [info script]]/scan_stitch.tcl
 detailed_placement
