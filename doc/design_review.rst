@@ -50,7 +50,7 @@ record where there is one.
        channels there), stages of links 4 to 7 in channel 3 reached over M7.
      - Global route of the base and ECO tops with slice abstracts, pins and
        stages placed: no overflow, M7 use at the densest cut recorded.
-     - M7 use at the densest cut 33.2% over slice 4 in the base and 30.5% over slice 0 in the ECO trial, but both routes still overflow in the channels (run t04, finding D3); open
+     - M7 use at the densest cut 45.3% over slice 4 in the base and 39.8% over slice 0 in the ECO trial, but both routes still overflow in the channels (run t05, finding D3); open
    * - R4
      - Serious
      - A clock trunk from the mid-west pin puts far slices about 155 ps after
@@ -174,13 +174,14 @@ record where there is one.
        blocking M1 to M6 over the slices, only the channels carry horizontal
        top routing. The base overflowed by 10,122 and the ECO trial by
        10,729, mostly in channel 3 (five metadata stages) and channel 7, and
-       repair on routed wires tripled it.
+       repair against crosstalk on routed wires tripled it. Without that
+       repair the overflow is 5,129 and 2,368 (run t05).
      - Links 0 to 3 run down the west strip and turn east in their own
        stage's channel (a change to the plan, not yet reviewed). Open: fewer
        cells or links in channel 3, or open pin-access borders in the slice
        abstract.
      - Global route of the base and ECO tops with no overflow.
-     - Open (run t04)
+     - Open (runs t04, t05)
    * - D4
      - Moderate
      - Found by the four-state reset check. The packet-out flags

@@ -133,4 +133,15 @@ commit that holds it.
      - -
      - -
      - :doc:`t04_top_scan_route`
+   * - t05
+     - arouca_int
+     - 885efa3
+     - Global route, ECO trial
+     - 0
+     - 0
+     - -
+     - 5,129 (ECO 2,368)
+     - -
+     - -
+     - :doc:`t05_top_no_cures`
 
