@@ -144,4 +144,15 @@ commit that holds it.
      - -
      - -
      - :doc:`t05_top_no_cures`
+   * - s08
+     - int_slice
+     - c42b859
+     - Sign-off, FAIL on IR (VSS 0.53%)
+     - +60.8
+     - 0
+     - +7.9 (FF)
+     - 0
+     - 0
+     - 6,686
+     - :doc:`s08_slice_flags`
 
