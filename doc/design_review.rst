@@ -80,7 +80,7 @@ record where there is one.
      - Feed points are bump pad areas on the M9 straps, each rail's bumps at
        most 50 um apart, split 0.5% to the slice and 2.5% to the top.
      - IR sign-off at both levels on the sustained workload.
-     - Slice 0.41% (VDD) and 0.40% (VSS) of its 0.5% share after a denser grid (run s07, from 3.4% in s05); the top's share not yet run
+     - Slice 0.41% (VDD) and 0.40% (VSS) of its 0.5% share after a denser grid (run s07, from 3.4% in s05), then 0.53% on VSS at a macro clock buffer after the output-flag reset (run s08); open, and the top's share not yet run
    * - R7
      - Moderate
      - Counters in ``clk_axi`` miss half of the single-cycle core events.
