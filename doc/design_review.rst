@@ -149,7 +149,7 @@ record where there is one.
        repeaters.
      - Top instance count at each placement and the ECO's touched-instance
        count.
-     - The case's premise does not hold: the top's locked figure of 24,000 is the planned size of its synthesized logic (sign-off allows 1.5 times it, buffers aside), not a bound on placed instances. The top's logic is 13,900 cells. Placed with its port buffers and repeaters the top holds about 35,000 instances, whose 12% (4,200) covers the ECO's 2,730. The metadata buffers are still placed where both revisions' routes pass
+     - The case's premise does not hold: the top's locked figure of 24,000 is the planned size of its synthesized logic (sign-off allows 1.5 times it, buffers aside), not a bound on placed instances. The top's logic is 13,822 cells. Placed with its port buffers and repeaters the top holds 30,072 instances (run t05), whose 12% (3,600) covers the ECO's 2,730. The metadata buffers are still placed where both revisions' routes pass
    * - D1
      - Serious
      - Found in the slice's own bench. With the MAC stalled, up to 64
