@@ -28,6 +28,26 @@ def run(check):
     print(f"PASS {name}")
 
 
+def run_setup(prepare, args):
+    """Run the set-up step of a simulation check and return its exit status.
+
+    The verdict belongs to the simulation, so this prints what the step found
+    without a pass line.
+    """
+    try:
+        notes = prepare(args)
+    except CheckFailed as error:
+        print(f"FAIL {sys.argv[0]} prepare: {error}")
+        return 1
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL {sys.argv[0]} prepare: could not read its input ({error})")
+        return 1
+    for note in notes:
+        print(f"  {note}")
+    print(f"wrote {args.out}")
+    return 0
+
+
 def read_key_values(path, keys):
     """Read a report of 'key value...' lines. Every line must be known."""
     values = {}

@@ -8,7 +8,7 @@ import re
 import sys
 from pathlib import Path
 
-from deflib import CheckFailed, fail, run
+from deflib import fail, run, run_setup
 
 # Control outputs that must be known from the core reset release on. Data
 # buses and the scan outputs are left out, since they may hold X while their
@@ -161,20 +161,7 @@ def main():
         run(lambda: judge(args))
         return 0
 
-    # The verdict belongs to the simulation, so the set-up step prints what
-    # it found without a pass line.
-    try:
-        notes = prepare(args)
-    except CheckFailed as error:
-        print(f"FAIL {sys.argv[0]} prepare: {error}")
-        return 1
-    except (OSError, ValueError, KeyError) as error:
-        print(f"FAIL {sys.argv[0]} prepare: could not read its input ({error})")
-        return 1
-    for note in notes:
-        print(f"  {note}")
-    print(f"wrote {args.out}")
-    return 0
+    return run_setup(prepare, args)
 
 
 if __name__ == "__main__":

@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from deflib import CheckFailed, fail, run
+from deflib import fail, run, run_setup
 
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
@@ -229,20 +229,7 @@ def main():
         run(lambda: judge(args))
         return 0
 
-    # The verdict belongs to the simulation, so the set-up step prints what
-    # it found without a pass line.
-    try:
-        notes = prepare(args)
-    except CheckFailed as error:
-        print(f"FAIL {sys.argv[0]} prepare: {error}")
-        return 1
-    except (OSError, ValueError, KeyError, IndexError) as error:
-        print(f"FAIL {sys.argv[0]} prepare: could not read its input ({error})")
-        return 1
-    for note in notes:
-        print(f"  {note}")
-    print(f"wrote {args.out}")
-    return 0
+    return run_setup(prepare, args)
 
 
 if __name__ == "__main__":
