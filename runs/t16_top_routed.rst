@@ -52,12 +52,9 @@ the wires between them alone.
 
 Global-route repair of setup added 10,000 to 12,000 cells along those runs
 without closing them, so setup is now repaired once the top is routed and
-extracted, where the tree is first evened out on its real wires:
-
-::
-
-    [INFO CTS-0904] Round 1 kept: skew of clk_core 82.7 ps, of clk_axi 39.8 ps, ...
-    [WARNING CTS-0929] The skew of clk_core is 82.7 ps (107.8 before), over -max_skew.
+extracted, where the tree is first evened out on its real wires. In t16 that
+took the skew of clk_core from 107.8 to 82.7 ps, still over the tree's bound
+(the log lines are kept in ``tools/logs/t16_clock_repair.txt``).
 
 Hold repair with a 10 ps margin at global route had put 10,914 buffers on a
 route where two ends missed by 1.2 ps. It now repairs misses alone there.
