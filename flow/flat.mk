@@ -8,6 +8,8 @@ FLAT_SLICE_NETLIST ?= $(BUILD)/int_slice/6_final.v
 FLAT_SLICE_SPEF ?= $(BUILD)/int_slice/6_final.spef
 FLAT_SDC ?= constraints/arouca_int.sdc
 FLAT_MAX_SKEW_PS ?= 100
+# every channel tap within 20 ps of the others at SS and FF, read at the slice clock pins
+FLAT_MAX_SLICE_CLOCK_SPREAD_PS ?= 20
 FLAT_MAX_UNANNOTATED ?= 0
 
 # A session that stops leaves its summary short, and the judge below names what is missing.
@@ -23,5 +25,5 @@ $(FLAT_DIR)/%/flat_timing.txt: FORCE
 flat-timing: $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/flat_timing.txt)
 	$(PYTHON) flow/checks/flat_timing.py --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 		--slice-netlist $(FLAT_SLICE_NETLIST) --slice-spef $(FLAT_SLICE_SPEF) --inputs $(FLAT_SDC) $(MACRO_LIBS) \
-		--max-skew-ps $(FLAT_MAX_SKEW_PS) --max-unannotated $(FLAT_MAX_UNANNOTATED) \
+		--max-skew-ps $(FLAT_MAX_SKEW_PS) --max-slice-clock-spread-ps $(FLAT_MAX_SLICE_CLOCK_SPREAD_PS) --max-unannotated $(FLAT_MAX_UNANNOTATED) \
 		$(foreach corner,$(FLAT_CORNERS),--report $(corner)=$(FLAT_DIR)/$(corner)/flat_timing.txt)

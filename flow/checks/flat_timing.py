@@ -150,6 +150,8 @@ def judge_corner(corner, report, options, notes):
     if sorted(slice_arrivals) != slices:
         findings.append(f"{corner}: clock pin arrivals of {len(slice_arrivals)} slices, {options.slices} expected")
     spread = max(slice_arrivals.values()) - min(slice_arrivals.values()) if slice_arrivals else 0.0
+    if spread > options.max_slice_clock_spread_ps:
+        findings.append(f"{corner}: slice clock pins spread {spread:.1f} ps over {options.max_slice_clock_spread_ps:g} ps")
 
     pins_total = sum(pins_of.values())
     across = ", ".join(f"{check} {side.replace('_', ' ')} {boundary.get((check, side), 'none')}"
@@ -179,6 +181,8 @@ def main():
     parser.add_argument("--slice", default="int_slice")
     parser.add_argument("--slices", type=int, default=8)
     parser.add_argument("--max-skew-ps", type=float, default=100.0)
+    parser.add_argument("--max-slice-clock-spread-ps", type=float, default=20.0,
+                        help="the clock plan's bound on the channel taps, read at the slice clock pins")
     parser.add_argument("--max-unannotated", type=int, default=0, help="loaded drivers without parasitics, per level")
     options = parser.parse_args()
 
