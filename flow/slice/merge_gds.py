@@ -75,5 +75,9 @@ for name, number in via_layers.items():
     if layer is None or top.begin_shapes_rec(layer).at_end():
         sys.exit(f"merge_gds: no shapes on {name} ({number}/0): the vias were lost")
 
-layout.write(out)
+# Written without the library's time stamps, so that the same layout gives the same file
+# and sign-off's record of a level's GDS holds across rebuilds.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"merge_gds: wrote {out}, top cell {top.name}, {len(list(top.called_cells()))} cells")
