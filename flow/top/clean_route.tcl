@@ -1,9 +1,10 @@
 # The router can leave a few wires sharing a track over a slice, and extraction refuses a
 # layout with shorts. The nets named in a route's report lose their wires and are routed
-# again, with another seed, up to three times. Each round writes NAME_ROUND.rpt.
+# again, with another seed, up to six times. Each round writes NAME_ROUND.rpt. Three rounds
+# left one M2 short in channel 3 (run t23).
 proc clean_route {report name} {
     set block [ord::get_db_block]
-    for {set round 1} {$round <= 3} {incr round} {
+    for {set round 1} {$round <= 6} {incr round} {
         set names {}
         set channel [open $report]
         foreach line [split [read $channel] "\n"] {
