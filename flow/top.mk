@@ -77,7 +77,7 @@ endef
 # 4 to 7 turn in channels 4 and 5, channel 3 holds five metadata stages, and channel 7 holds
 # the global units under the north pins.
 export TOP_CHANNEL_UM := 10 10 10 24 24 24 24 10 28
-# The specification allows channels between slices of at most 12 um.
+# The specification allows channels of at most 12 um, the end bands included.
 TOP_MAX_CHANNEL_UM := 12
 $(TOP_STAMPS)/1_floorplan.sig: $(TOP_NETLIST) FORCE
 	@mkdir -p $(@D)

@@ -29,8 +29,8 @@ def slices_in_column(design, width, height, channels, max_channel, problems):
         planned = channels[name]
         if not planned - 0.3 <= size <= planned + 0.6:
             problems.append(f"channel {name} is {size:.2f} um, planned {planned:g} um")
-        # S and 7 are the bands at the die's south and north edges, not channels between slices
-        if name not in ("S", "7") and size > max_channel + 0.05:
+        # The bands at the die's south and north edges count as channels too.
+        if size > max_channel + 0.05:
             problems.append(f"channel {name} is {size:.2f} um, over the specification's {max_channel:g} um")
     return boxes
 
@@ -182,7 +182,7 @@ def check():
     parser.add_argument("--routed", help="routed DEF whose wires are checked for layers")
     parser.add_argument("--channels", required=True, help="planned widths of channels S and 0 to 7, in um")
     parser.add_argument("--max-channel-um", type=float, required=True,
-                        help="widest channel between two slices that the specification allows")
+                        help="widest channel that the specification allows, the end bands included")
     parser.add_argument("--top-layer", default="M7")
     options = parser.parse_args()
     design = Def(options.def_file)
@@ -201,7 +201,7 @@ def check():
     if problems:
         fail(f"{len(problems)} problems\n    " + "\n    ".join(problems[:40]))
     notes = [f"8 slices in R0 in one column, channels of {options.channels} um, "
-             f"those between slices at most {options.max_channel_um:g} um",
+             f"each at most {options.max_channel_um:g} um",
              f"{len(design.pins)} pins on their edges, metadata pins {options.metadata_edge}",
              "no cell over a slice"]
     if options.guides:
