@@ -8,7 +8,7 @@ int_slice,excepted_endpoints,0
 int_slice,exceptions,2
 int_slice,hold_slack_ns,0.008527
 int_slice,period_ns,0.941
-int_slice,power_mw,78.7115
+int_slice,power_mw,78.7117
 int_slice,setup_slack_ns,0.054254
 int_slice,synth_cells,32948
 int_slice,timed_endpoints,38226
