@@ -167,6 +167,17 @@ commit that holds it.
      - 0
      - 6,634
      - :doc:`s09_slice_ir`
+   * - s10
+     - int_slice
+     - 4b0a311
+     - Sign-off, every check passes, on the layout of s09 merged to GDS without time stamps
+     - +54.3
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 6,634
+     - :doc:`t19_top_grid`
    * - t06
      - arouca_int
      - 98bf7f0
@@ -306,7 +317,62 @@ commit that holds it.
      - -93.8
      - -8,870
      - +6.0 (FF)
-     - 0
+     - 8
      - 0
      - -
      - :doc:`t18_top_md_enables`
+   * - t19
+     - arouca_int
+     - 875cb70
+     - Whole sign-off: setup -134.7 at SS, slew open; grid, drop and DRC pass
+     - -126.9
+     - -4,952
+     - +10.1 (FF)
+     - 8
+     - 0
+     - -
+     - :doc:`t19_top_grid`
+   * - t20
+     - arouca_int
+     - 875cb70, trial spine script
+     - Detailed route, not closed (stage repeaters of links 4 to 7, timestamp chains)
+     - -
+     - -
+     - -
+     - -
+     - 1,286
+     - -
+     - :doc:`t19_top_grid`
+   * - t21
+     - arouca_int
+     - 875cb70, trial spine script
+     - GDS, extracted (stage repeaters of links 6 and 7)
+     - -131.5
+     - -3,879
+     - +9.7 (FF)
+     - 3
+     - 0
+     - -
+     - :doc:`t19_top_grid`
+   * - t22
+     - arouca_int
+     - 875cb70, trial spine script
+     - GDS, extracted (a row for each kind of run)
+     - -190.7
+     - -4,233
+     - +10.1 (FF)
+     - 18
+     - 0
+     - -
+     - :doc:`t19_top_grid`
+   * - t23
+     - arouca_int
+     - 875cb70, trial spine script
+     - Routed repair not closed, 6 shorts (north-channel heads on the timestamp chains)
+     - -
+     - -
+     - -
+     - 18
+     - 6
+     - -
+     - :doc:`t19_top_grid`
