@@ -159,7 +159,7 @@ buffers cannot be routed.
      - 0
 
 The timing and slew figures moved with placement and repair, not with the
-grid: the trials above read -126.9 to -190.7 ps on the same scripts but for
-the spine. The spread of the slice clock pins moved from FF to SS in the same
+grid: t19 and the trials on its grid read -126.9 to -190.7 ps in the flow,
+with only the spine script changed between them. The spread of the slice clock pins moved from FF to SS in the same
 way, which says that the tree builder's bound does not hold the slice pins
 to 20 ps at either corner.
