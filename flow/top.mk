@@ -98,7 +98,9 @@ export TOP_HOLD_MARGIN := 10
 export TOP_FILL_CELLS := $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
 
 $(eval $(call top_stage,2_pdn,pdn,1_floorplan))
-export TOP_SPINE_REPEATER := BUFx8_ASAP7_75t_R
+# Port buffers and repeaters of the metadata runs. Their legs over a slice are RC bound, and
+# on the wires of run t24 BUFx16f took 34 ps off link 6 against BUFx8 (BUFx24: 12 ps).
+export TOP_SPINE_REPEATER := BUFx16f_ASAP7_75t_R
 $(eval $(call top_stage,3_place,place,2_pdn,TOP_SPINE_REPEATER,,$(TOP_SCRIPTS)/scan_stitch.tcl))
 $(eval $(call top_stage,3_cts,cts,3_place,TOP_CLOCK_ROOT TOP_CLOCK_BUFFERS TOP_CLOCK_MAX_SKEW TOP_SETUP_MARGIN \
 	TOP_HOLD_MARGIN,$(TOP_BOTH_CORNERS),tools/hooks/top_cts_options.tcl))

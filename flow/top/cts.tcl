@@ -16,7 +16,17 @@ set block [ord::get_db_block]
 # column; the spread of the slice clock pins is reported below.
 set tree_options [list -root_buf $::env(TOP_CLOCK_ROOT) -buf_list $::env(TOP_CLOCK_BUFFERS)]
 run_hook top_cts_options
+# The spine's port buffers and repeaters are firm from placement on. While they were firm,
+# the builder made a tree 130 ps deeper (run t24), whose slices missed hold on their packet
+# outputs at FF by 49 ps, and 10,674 hold buffers there cost those outputs 44 ps of setup.
+# They are released for the tree alone.
+set spine_cells [lmap inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    $inst setPlacementStatus PLACED
+    set inst
+}]
 clock_tree_synthesis {*}$tree_options
+foreach inst $spine_cells { $inst setPlacementStatus FIRM }
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

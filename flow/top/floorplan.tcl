@@ -108,21 +108,25 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance
 # Unit fences
 # Each channel's units are fenced into their channel, and the fences are taken off after
 # the first legal placement so that repair and tree buffers can use any free row.
-# Channel 3 holds five metadata stages, each in a band of rows across the slices' width, so
-# that every bit's registers can stand under its slice pin. The slices' md pins spread over
-# 140 um of their north edge, and a stage in a fifth of the width left runs of up to 100 um
-# along the channel before the climb. Port 3's stage and units take the lowest band, over
-# slice 3's own pins, and links 4 to 7 follow upwards in the order of their slices. The
-# bands stop at the strips, so that no run to a stage climbs in a strip.
+# Channel 3 holds five metadata stages. Port 3's stage and units take the lower rows across
+# the slices' width, over slice 3's own pins. The stages of links 4 to 7 share the upper
+# rows in four bands side by side, link 7 westmost, so that the runs of each link climb
+# over the slices in a column of its own. With every stage under the slices' md pins
+# (x 40 to 110 um), eight links' runs shared that column over slice 4, and the global
+# router sent 410 of them round through the strips (run t19). The bands stop at the
+# strips, so that no run to a stage climbs in a strip.
 set fence_names {S 0 1 2 3 4 5 6 7 3_4 3_5 3_6 3_7}
 foreach name $channel_names {
     set fence_box($name) [list $margin_x $channel_low($name) [expr {$die_width - $margin_x}] $channel_high($name)]
 }
 set channel_rows [expr {($channel_high(3) - $channel_low(3)) / $row_height}]
-foreach name {3 3_4 3_5 3_6 3_7} position {0 1 2 3 4} {
-    set low [expr {$channel_low(3) + $position * $channel_rows / 5 * $row_height}]
-    set high [expr {$position == 4 ? $channel_high(3) : $channel_low(3) + ($position + 1) * $channel_rows / 5 * $row_height}]
-    set fence_box($name) [list $slice_x $low [expr {$slice_x + $slice_width}] $high]
+set band_low [expr {$channel_low(3) + $channel_rows * 2 / 5 * $row_height}]
+set fence_box(3) [list $slice_x $channel_low(3) [expr {$slice_x + $slice_width}] $band_low]
+set band_sites [expr {$slice_width / $site_width / 4}]
+foreach name {3_7 3_6 3_5 3_4} position {0 1 2 3} {
+    set west [expr {$slice_x + $position * $band_sites * $site_width}]
+    set east [expr {$position == 3 ? $slice_x + $slice_width : $west + $band_sites * $site_width}]
+    set fence_box($name) [list $west $band_low $east $channel_high(3)]
 }
 set md_stage_channel {0 0 1 1 2 2 3 3 4 3_4 5 3_5 6 3_6 7 3_7}
 set units {}

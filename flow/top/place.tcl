@@ -59,7 +59,7 @@ foreach group [$block getGroups] {
 # from its pin's channel onto M7, straight over the cells that it serves in its stage, and
 # one in each channel that it crosses on the way to the stage. The stages of links 5 to 7
 # sit in channel 3, and their runs on to the slice pins get a repeater in each channel
-# that they cross, straight under the pin. Runs over a slice can only be buffered in the
+# that they cross. Runs over a slice can only be buffered in the
 # channels, and repair on its own puts small cells on them wherever rows happen to be free.
 set slice_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -67,11 +67,11 @@ set slice_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
     list [$inst getName] [$box yMin] [$box yMax]
 }]]
 set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 for {set n 0} {$n < 8} {incr n} {
     set north [expr {$n < 7 ? [lindex $slice_boxes [expr {$n + 1}] 1] : [$core yMax]}]
     set channel_middle($n) [expr {([lindex $slice_boxes $n 2] + $north) / 2}]
 }
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # Port buffers go into the mouth's channel just east of the strip, which the packet ports
 # already fill: 388 buffers in the strip at one mouth did not route (run t14).
 set port_buffer_inset [expr {4 * $dbu}]
@@ -106,6 +106,16 @@ proc mean_x {terms} {
     expr {[llength $xs] ? [tcl::mathop::+ {*}$xs] / [llength $xs] : ""}
 }
 
+# Repeater rows
+# Several kinds of run turn in channels 4 and 5. In one row, legalizing moved repeaters
+# up to 8 um off their columns, and the detours broke the slew limit (run t18), so each
+# kind takes a row of its own, two rows apart. The narrowest channel has 36 rows.
+set lanes {md0_turn -6 md1_turn -4 md2_turn -6 md3_turn -4 md4_turn -6 md5_turn -4 md6_turn -2 md7_turn 0 spine_5 2 spine_6 4 spine_7 6 ts_slices 8}
+proc lane_y {channel kind} {
+    global channel_middle lanes row_height
+    expr {$channel_middle($channel) + [dict get $lanes $kind] * $row_height}
+}
+
 # channels from the pins' mouth to the stage, the mouth first
 proc link_channels {link} {
     set mouth [expr {2 + $link / 2}]
@@ -117,6 +127,8 @@ proc link_channels {link} {
     return $channels
 }
 
+# A run along the mouth's channel longer than this gets a repeater halfway.
+set longest_turn_run [expr {round(80.0 * $dbu)}]
 foreach entry $metadata_buffers {
     lassign $entry buffer term link
     set pin_y [[[lindex [$term getBPins] 0] getBBox] yMin]
@@ -137,12 +149,28 @@ foreach entry $metadata_buffers {
     # Runs climb over the slices on M7, never in the strips, which the packet ports fill.
     set x [expr {max($x, $slice_west + $strip_keepout)}]
     set x [expr {min($x, $slice_east - $strip_keepout)}]
+    set xs [lrepeat [llength $channels] $x]
+    set buffer_x [lindex [$buffer getLocation] 0]
+    if {$x - $buffer_x > $longest_turn_run} {
+        set mouth [lindex $channels [expr {[$term getIoType] eq "INPUT" ? 0 : [llength $channels] - 1}]]
+        set middle_x [expr {($buffer_x + $x) / 2}]
+        if {[$term getIoType] eq "INPUT"} {
+            set channels [linsert $channels 0 $mouth]
+            set xs [linsert $xs 0 $middle_x]
+        } else {
+            lappend channels $mouth
+            lappend xs $middle_x
+        }
+    }
     set index 0
-    foreach channel $channels {
-        set net [add_repeater $net $loads $x $channel_middle($channel) md${link}_turn_[incr index]_[$buffer getId]]
+    foreach channel $channels x $xs {
+        set net [add_repeater $net $loads $x [lane_y $channel md${link}_turn] md${link}_turn_[incr index]_[$buffer getId]]
     }
 }
 
+# Runs from the stages to slices 5 to 7
+# Each run moves from its stage's band to its slice pin in equal steps, one in each channel
+# that it crosses, so that no single channel takes the whole move.
 for {set link 5} {$link < 8} {incr link} {
     set slice [$block findInst u_slice_$link]
     foreach pin [$slice getITerms] {
@@ -153,21 +181,48 @@ for {set link 5} {$link < 8} {incr link} {
             if {[string match TIE* [[[$term getInst] getMaster] getName]]} { set constant 1 }
         }
         if {$constant} continue
-        lassign [$pin getAvgXY] found x pin_y
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set others [lmap term [$net getITerms] { if {$term eq $pin} continue; set term }]
+        set stage_x [mean_x $others]
+        if {$stage_x eq ""} continue
         set channels {}
-        for {set channel 4} {$channel < $link} {incr channel} { lappend channels $channel }
+        set xs {}
+        set steps [expr {$link - 3}]
+        for {set channel 4} {$channel < $link} {incr channel} {
+            lappend channels $channel
+            lappend xs [expr {$stage_x + ($pin_x - $stage_x) * ($channel - 3) / $steps}]
+        }
         if {[$pin isInputSignal]} {
             set loads [list $pin]
         } else {
             set channels [lreverse $channels]
-            set loads [lmap term [$net getITerms] { if {$term eq $pin} continue; set term }]
+            set xs [lreverse $xs]
+            set loads $others
         }
         set index 0
-        foreach channel $channels {
-            set net [add_repeater $net $loads $x $channel_middle($channel) spine_${link}_[incr index]_[$pin getId]]
+        foreach channel $channels x $xs {
+            set net [add_repeater $net $loads $x [lane_y $channel spine_$link] spine_${link}_[incr index]_[$pin getId]]
         }
     }
 }
+# Timestamp runs on to the far slices
+# The spine's north registers in channel 5 reach slices 6 and 7, and its south ones in
+# channel 2 slices 1 and 0. Repair alone buffered the run over two slices with small
+# inverters (slew 0.20 ns, -47.7 ps to slice 7, run t24), so each bit gets a repeater
+# under the near slice's pin.
+foreach pair {{6 7} {1 0}} {
+    set near [$block findInst u_slice_[lindex $pair 0]]
+    set far [$block findInst u_slice_[lindex $pair 1]]
+    foreach pin [$near getITerms] {
+        set name [[$pin getMTerm] getName]
+        if {![regexp {^(ts_ns|cfg_node_id|cfg_udp_port)\[} $name]} continue
+        set net [$pin getNet]
+        if {$net eq "NULL"} continue
+        lassign [$pin getAvgXY] found x pin_y
+        add_repeater $net [list $pin [$far findITerm $name]] $x [lane_y [lindex $pair 0] ts_slices] ts_slices_[lindex $pair 0]_[$pin getId]
+    }
+}
+
 detailed_placement
 foreach entry $metadata_buffers { [lindex $entry 0] setPlacementStatus FIRM }
 foreach repeater $repeaters { $repeater setPlacementStatus FIRM }
