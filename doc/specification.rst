@@ -323,19 +323,27 @@ A link is 194 wires. No channel mouth takes more than two links: the md pins
 of links 0 and 1 sit at channel 2, links 2 and 3 at channel 3, links 4 and 5
 at channel 4, and links 6 and 7 at channel 5. The stages of links 0 to 2 sit
 in channel n next to slice n's north pins, and those of links 3 to 7 in
-channel 3, from where their outputs climb M7 to slices 4 to 7. Channel 3 holds
-them in five bands of rows across the slices' width, port 3's lowest, so that
-each bit's registers can stand under its slice pin (the slices' md pins spread
-over 140 um of their north edge).
+channel 3, from where their outputs climb M7 to slices 4 to 7. Port 3's stage
+takes the lower rows of channel 3 across the slices' width. The stages of
+links 4 to 7 share the upper rows in four bands side by side, link 7
+westmost, so that each link's runs climb over the slices in a column of their
+own. The slices' md pins lie within x 40 to 110 um of their north edge, and
+with every stage under them the eight links' runs over slice 4 shared that
+column and were routed round through the strips.
 
 Each link's port buffers stand at its pins, just east of the west strip. Every
 bit gets a repeater where it turns from the mouth's channel onto M7, straight
 over the cells that it serves in its stage, and one in each channel that it
-crosses on the way down. The runs from the stages of links 5 to 7 to their
-slice pins get a repeater in each channel that they cross, straight under the
-pin. Runs over a slice can only be buffered in the channels, so these
-repeaters (2,858 of them) are placed by the flow and the wires between them
-are kept from repair, which otherwise split each run with small buffers.
+crosses on the way down. A turn more than 80 um along the mouth's channel gets
+another repeater halfway. The runs from the stages of links 5 to 7 to their
+slice pins get a repeater in each channel that they cross, and step from the
+stage's band to the pin's column in equal parts, one in each of those
+channels. The timestamp and configuration runs from the spine's registers to
+slices 7 and 0 get a repeater under the pins of slices 6 and 1. Each kind of
+run has its own row of repeaters in a channel. Runs over a slice can only be
+buffered in the channels, so these repeaters (BUFx16f, about 3,500 of them)
+are placed by the flow and the wires between them are kept from repair, which
+otherwise split each run with small buffers.
 
 A stage's data banks load through enables rather than clock gates. A gate's
 enable comes from the md pins and from the slice's ready several hundred

@@ -142,8 +142,16 @@ foreach entry $metadata_buffers {
     } else {
         set net [[$buffer findITerm A] getNet]
         set loads [list [$buffer findITerm A]]
-        set x [mean_x [lmap other [$net getITerms] { if {[$other getInst] eq $buffer} continue; set other }]]
+        set drivers [lmap other [$net getITerms] { if {[$other getInst] eq $buffer} continue; set other }]
+        set x [mean_x $drivers]
         set channels [lreverse $channels]
+        # The stage's own cell drove the climb out of its channel through two small repair
+        # buffers (md7_ready, -7.0 ps at SS, run t26), so an output starts with a repeater
+        # beside its driver.
+        if {$x ne "" && [llength $channels]} {
+            set driver_y [lindex [[[lindex $drivers 0] getInst] getLocation] 1]
+            set net [add_repeater $net $loads $x $driver_y md${link}_out_[$buffer getId]]
+        }
     }
     if {$x eq "" || ![llength $channels]} continue
     # Runs climb over the slices on M7, never in the strips, which the packet ports fill.
@@ -169,8 +177,10 @@ foreach entry $metadata_buffers {
 }
 
 # Runs from the stages to slices 5 to 7
-# Each run moves from its stage's band to its slice pin in equal steps, one in each channel
-# that it crosses, so that no single channel takes the whole move.
+# Each run gets a repeater in its stage's band in every channel that it crosses, and its
+# last leg runs on to the slice pin. Runs whose repeaters stepped toward the pins instead
+# (run t26) read -95.9 ps at global route, against -84.3 ps (run t28), since every slice's
+# md pins lie within x 40 to 110 um and the steps brought the runs together over slice 5.
 for {set link 5} {$link < 8} {incr link} {
     set slice [$block findInst u_slice_$link]
     foreach pin [$slice getITerms] {
@@ -181,27 +191,20 @@ for {set link 5} {$link < 8} {incr link} {
             if {[string match TIE* [[[$term getInst] getMaster] getName]]} { set constant 1 }
         }
         if {$constant} continue
-        lassign [$pin getAvgXY] found pin_x pin_y
         set others [lmap term [$net getITerms] { if {$term eq $pin} continue; set term }]
         set stage_x [mean_x $others]
         if {$stage_x eq ""} continue
         set channels {}
-        set xs {}
-        set steps [expr {$link - 3}]
-        for {set channel 4} {$channel < $link} {incr channel} {
-            lappend channels $channel
-            lappend xs [expr {$stage_x + ($pin_x - $stage_x) * ($channel - 3) / $steps}]
-        }
+        for {set channel 4} {$channel < $link} {incr channel} { lappend channels $channel }
         if {[$pin isInputSignal]} {
             set loads [list $pin]
         } else {
             set channels [lreverse $channels]
-            set xs [lreverse $xs]
             set loads $others
         }
         set index 0
-        foreach channel $channels x $xs {
-            set net [add_repeater $net $loads $x [lane_y $channel spine_$link] spine_${link}_[incr index]_[$pin getId]]
+        foreach channel $channels {
+            set net [add_repeater $net $loads $stage_x [lane_y $channel spine_$link] spine_${link}_[incr index]_[$pin getId]]
         }
     }
 }

@@ -27,6 +27,34 @@ write_report repair_before.rpt {
     report_checks -path_delay max -group_path_count 200 -format end
 }
 
+# Useful skew at link 6's stage
+# Link 6's data registers came out 25 to 32 ps before the mean of the top's registers in
+# runs t24 to t26, and its input runs from two slices away missed setup by up to 56 ps,
+# while its runs on to slice 6 had 70 ps and more to spare. Where they are still more than
+# 10 ps early, each leaf net gives their clock pins a buffer of their own.
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
+    expr {$sum / [llength $pins]}
+}
+proc skew_link_6 {} {
+    set registers [get_cells {gen_port\[6\].u_md_stage.main_data_n* gen_port\[6\].u_md_stage.skid_data_n*}]
+    set stage_pins [get_pins -of_objects $registers -filter "name == CLK"]
+    set top_pins [lmap pin [get_pins -hierarchical */CLK] {
+        if {[get_property $pin arrival_max_rise] in {"" INF}} continue
+        set pin
+    }]
+    set early [expr {[mean_arrival $top_pins] - [mean_arrival $stage_pins]}]
+    puts [format "link 6 data registers %.1f ps before the top's mean" $early]
+    if {$early < 10.0} return
+    set leaves [dict create]
+    foreach pin $stage_pins { dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin }
+    foreach {net pins} $leaves {
+        insert_buffer -buffer_cell $::env(TOP_SKEW_BUFFER) -load_pins $pins -buffer_name md6_skew -net_name md6_skew
+    }
+    puts "[dict size $leaves] skew buffers at link 6's stage"
+}
+
 # Repair
 # Cells that repair adds or resizes are placed and routed again; the rest keep their wires.
 # A second round takes what the new wires of the first left over, mostly slew on the runs
@@ -40,6 +68,7 @@ for {set round 1} {$round <= $::env(TOP_REPAIR_ROUNDS)} {incr round} {
     puts $summary "round_${round}_setup_wns_ps [format %.1f [worst_slack -max]]"
     puts $summary "round_${round}_hold_wns_ps [format %.1f [worst_slack -min]]"
     global_route -start_incremental
+    if {$round == 1} { skew_link_6 }
     repair_design
     repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
