@@ -181,7 +181,11 @@ out early by that delay and the top's registers come out with the slices'
 registers. The spread of the eight slice clock pins is reported after the tree
 and stays near 20 ps at SS and FF. The tree is balanced on estimated wires and
 evened out again on the routed and extracted top, where its routes come out
-on other layers and lengths. In the slice the SRAM clock pins hang on the
+on other layers and lengths. The inputs of link 6 reach its stage from two
+slices away, while the stage's outputs to slice 6 have time to spare. If the
+stage's data registers come out more than 10 ps before the mean of the top's
+registers on the routed top, each of their leaf nets gets one more clock
+buffer (about 30 ps), which moves that time to the input side. In the slice the SRAM clock pins hang on the
 register tree, not on a separate macro tree. Skew over every register of the
 block (flops and register files, clock gates aside) is held within 100 ps, as
 measured by flat timing across the hierarchy.
@@ -336,9 +340,9 @@ bit gets a repeater where it turns from the mouth's channel onto M7, straight
 over the cells that it serves in its stage, and one in each channel that it
 crosses on the way down. A turn more than 80 um along the mouth's channel gets
 another repeater halfway. The runs from the stages of links 5 to 7 to their
-slice pins get a repeater in each channel that they cross, and step from the
-stage's band to the pin's column in equal parts, one in each of those
-channels. The timestamp and configuration runs from the spine's registers to
+slice pins get a repeater in each channel that they cross, in the stage's
+band, and the ready and link outputs start with a repeater beside the stage.
+The timestamp and configuration runs from the spine's registers to
 slices 7 and 0 get a repeater under the pins of slices 6 and 1. Each kind of
 run has its own row of repeaters in a channel. Runs over a slice can only be
 buffered in the channels, so these repeaters (BUFx16f, about 3,500 of them)
