@@ -118,10 +118,12 @@ $(eval $(call top_stage,5_route,route,4_groute,,$(TOP_BOTH_CORNERS)))
 # left by the margin under 0 (run t16).
 export TOP_REPAIR_ROUNDS := 2
 export TOP_REPAIR_HOLD_MARGIN := 2
-# Clock buffer for the useful skew at link 6's stage (about 30 ps on its leaf nets)
+# Clock buffer for the useful skew at link 6's stage (about 30 ps on its leaf nets) and for
+# the slice clock pins, where one adds about 28 ps at SS
 export TOP_SKEW_BUFFER := BUFx8_ASAP7_75t_R
+export TOP_SLICE_CLOCK_STEP_PS := 28
 $(eval $(call top_stage,5_repair,route_repair,5_route,TOP_CLOCK_MAX_SKEW TOP_SETUP_MARGIN TOP_REPAIR_ROUNDS \
-	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
+	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
 	tools/hooks/top_clock_repair.tcl))
 $(eval $(call top_stage,6_final,final,5_repair,TOP_FILL_CELLS,$(TOP_BOTH_CORNERS)))
 

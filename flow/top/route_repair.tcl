@@ -55,6 +55,39 @@ proc skew_link_6 {} {
     puts "[dict size $leaves] skew buffers at link 6's stage"
 }
 
+# Slice clock pins
+# The tree is balanced on estimated wires, and after routing and the tree's own repair the
+# slice clock pins of run t28 spread 50 ps at SS (slice 3 at 344 ps, slice 4 at 394 ps), and
+# the block's registers 104.8 ps, over the 100 ps allowed. Each slice pin that comes out
+# early gets clock buffers in series ahead of it, one for every TOP_SLICE_CLOCK_STEP_PS that
+# it lies before the latest slice pin at SS (a BUFx8 there added 25 to 31 ps at SS and 13 to
+# 17 ps at FF in t28).
+proc slice_pin_arrival {slice} {
+    with_output_to_variable text { report_arrival -scene slow -digits 2 $slice/clk_core }
+    if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no clk_core arrival at $slice/clk_core"
+    }
+    return $late
+}
+proc balance_slice_clocks {} {
+    set block [ord::get_db_block]
+    set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
+    set arrivals [dict create]
+    foreach slice $slices { dict set arrivals $slice [slice_pin_arrival $slice] }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set dbu [$block getDbUnitsPerMicron]
+    dict for {slice arrival} $arrivals {
+        set count [expr {int(round(($latest - $arrival) / $::env(TOP_SLICE_CLOCK_STEP_PS)))}]
+        lassign [[[$block findInst $slice] findITerm clk_core] getAvgXY] found x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
+        for {set buffer 0} {$buffer < $count} {incr buffer} {
+            insert_buffer -buffer_cell $::env(TOP_SKEW_BUFFER) -load_pins [get_pins $slice/clk_core] \
+                -location $location -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
+        }
+        puts [format "%s clock pin at %.1f ps, %d delay buffers" $slice $arrival $count]
+    }
+}
+
 # Repair
 # Cells that repair adds or resizes are placed and routed again; the rest keep their wires.
 # A second round takes what the new wires of the first left over, mostly slew on the runs
@@ -68,7 +101,10 @@ for {set round 1} {$round <= $::env(TOP_REPAIR_ROUNDS)} {incr round} {
     puts $summary "round_${round}_setup_wns_ps [format %.1f [worst_slack -max]]"
     puts $summary "round_${round}_hold_wns_ps [format %.1f [worst_slack -min]]"
     global_route -start_incremental
-    if {$round == 1} { skew_link_6 }
+    if {$round == 1} {
+        balance_slice_clocks
+        skew_link_6
+    }
     repair_design
     repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
