@@ -110,7 +110,7 @@ proc mean_x {terms} {
 # Several kinds of run turn in channels 4 and 5. In one row, legalizing moved repeaters
 # up to 8 um off their columns, and the detours broke the slew limit (run t18), so each
 # kind takes a row of its own, two rows apart. The narrowest channel has 36 rows.
-set lanes {md0_turn -6 md1_turn -4 md2_turn -6 md3_turn -4 md4_turn -6 md5_turn -4 md6_turn -2 md7_turn 0 spine_5 2 spine_6 4 spine_7 6 ts_slices 8}
+set lanes {md0_turn -6 md1_turn -4 md2_turn -6 md3_turn -4 md4_turn -6 md5_turn -4 md6_turn -2 md7_turn 0 spine_5 2 spine_6 4 spine_7 6 ts_slices 8 ts_south -10}
 proc lane_y {channel kind} {
     global channel_middle lanes row_height
     expr {$channel_middle($channel) + [dict get $lanes $kind] * $row_height}
@@ -208,6 +208,41 @@ for {set link 5} {$link < 8} {incr link} {
         }
     }
 }
+# Timestamp run to channel 2
+# The timestamp and configuration registers in the north channel feed the spine's south
+# registers in channel 2, five slices down. Repair alone buffered that run with small
+# inverters (-29.6 ps at SS in sign-off, run t28), so each bit gets a repeater in the north
+# channel and in every channel that it crosses. The 112 runs are spread over x 112 to 187
+# um, over the bands of links 4 and 5, in the order of their registers. Spread over x 70 to
+# 190 um they shared link 6's band, whose inputs fell from -2.0 to -37.9 ps (run t31).
+set south_flops {}
+set north_edge [lindex $slice_boxes 7 2]
+foreach inst [$block getInsts] {
+    if {![string match "u_ts_spine.south_*" [string map {\\ {}} [$inst getName]]]} continue
+    set data [$inst findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    set from_north 0
+    foreach term [[$data getNet] getITerms] {
+        if {[$term isOutputSignal] && [lindex [[$term getInst] getLocation] 1] > $north_edge} { set from_north 1 }
+    }
+    if {$from_north} { lappend south_flops [list $inst [lindex [$inst getLocation] 0]] }
+}
+set south_flops [lsort -integer -index 1 $south_flops]
+set spread_west [expr {$slice_west + round(100.0 * $dbu)}]
+set spread [expr {round(75.0 * $dbu)}]
+set index 0
+foreach entry $south_flops {
+    set flop [lindex $entry 0]
+    set x [expr {$spread_west + round(($index + 0.5) * $spread / [llength $south_flops])}]
+    set net [[$flop findITerm D] getNet]
+    set step 0
+    foreach channel {7 6 5 4 3} {
+        set net [add_repeater $net [list [$flop findITerm D]] $x [lane_y $channel ts_south] ts_south_[incr step]_[$flop getId]]
+    }
+    incr index
+}
+puts "[llength $south_flops] timestamp runs to channel 2"
+
 # Timestamp runs on to the far slices
 # The spine's north registers in channel 5 reach slices 6 and 7, and its south ones in
 # channel 2 slices 1 and 0. Repair alone buffered the run over two slices with small
