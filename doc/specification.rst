@@ -178,10 +178,11 @@ against 100 ps of flat skew. The top's tree is therefore balanced from the
 mid-west pin: the tree builder builds it over the whole column, reading each
 slice's insertion delay from its timing view, so the slices' clock pins come
 out early by that delay and the top's registers come out with the slices'
-registers. The spread of the eight slice clock pins is reported after the tree
-and stays near 20 ps at SS and FF. The tree is balanced on estimated wires and
-evened out again on the routed and extracted top, where its routes come out
-on other layers and lengths. The inputs of link 6 reach its stage from two
+registers. The tree is balanced on estimated wires and evened out again on
+the routed and extracted top, where its routes come out on other layers and
+lengths. There the slice clock pins had spread 50 ps at SS, so each slice pin
+that lies before the latest one then gets a clock buffer (about 28 ps at SS)
+for every 28 ps of the gap, which leaves them within about 20 ps. The inputs of link 6 reach its stage from two
 slices away, while the stage's outputs to slice 6 have time to spare. If the
 stage's data registers come out more than 10 ps before the mean of the top's
 registers on the routed top, each of their leaf nets gets one more clock
@@ -343,11 +344,13 @@ another repeater halfway. The runs from the stages of links 5 to 7 to their
 slice pins get a repeater in each channel that they cross, in the stage's
 band, and the ready and link outputs start with a repeater beside the stage.
 The timestamp and configuration runs from the spine's registers to
-slices 7 and 0 get a repeater under the pins of slices 6 and 1. Each kind of
-run has its own row of repeaters in a channel. Runs over a slice can only be
-buffered in the channels, so these repeaters (BUFx16f, about 3,500 of them)
-are placed by the flow and the wires between them are kept from repair, which
-otherwise split each run with small buffers.
+slices 7 and 0 get a repeater under the pins of slices 6 and 1, and the run
+from the north channel to the spine's south registers gets one in the north
+channel and in each of channels 6 to 3, spread over the bands of links 4 and
+5. Each kind of run has its own row of repeaters in a channel. Runs over a
+slice can only be buffered in the channels, so these repeaters (BUFx16f, 4,182
+of them in run t32) are placed by the flow and the wires between them are
+kept from repair, which otherwise split each run with small buffers.
 
 A stage's data banks load through enables rather than clock gates. A gate's
 enable comes from the md pins and from the slice's ready several hundred
