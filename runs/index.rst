@@ -376,3 +376,102 @@ commit that holds it.
      - 6
      - -
      - :doc:`t19_top_grid`
+   * - t24
+     - arouca_int
+     - c27916e without BUFx16f, the timestamp repeaters and the tree release
+     - GDS, extracted (tree 130 ps deeper, 16,839 hold buffers)
+     - -79.7
+     - -4,550
+     - +10.2 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`t24_top_bands`
+   * - t25
+     - arouca_int
+     - c27916e without BUFx16f and the timestamp repeaters
+     - GDS, extracted
+     - -55.9
+     - -442
+     - +9.7 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`t24_top_bands`
+   * - t26
+     - arouca_int
+     - c27916e
+     - GDS, extracted; sign-off slack and electrical: setup -18.5 at SS, 2 slew pins
+     - -16.2
+     - -19.5
+     - +8.6 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`t24_top_bands`
+   * - t27
+     - arouca_int
+     - 21f405b (earlier draft)
+     - Stopped at placement, replaced by t28
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`t24_top_bands`
+   * - t28
+     - arouca_int
+     - 21f405b
+     - GDS, extracted; sign-off slack and electrical: setup -29.6 at SS, 1 slew pin
+     - -2.0
+     - -2.0
+     - +1.6 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`t24_top_bands`
+   * - t29
+     - arouca_int
+     - 21f405b, repeater in each pin channel
+     - Detailed route stopped at 1,130 violations
+     - -160.3 (global route)
+     - -8,222
+     - +8.6 (FF)
+     - 2
+     - 1,130
+     - -
+     - :doc:`t24_top_bands`
+   * - t30
+     - arouca_int
+     - 07854ae
+     - GDS, extracted; flat skew 67.7 ps
+     - -2.1
+     - -2.1
+     - +1.5 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`t24_top_bands`
+   * - t31
+     - arouca_int
+     - 07854ae, timestamp repeaters over x 70 to 190 um
+     - GDS, extracted
+     - -31.2
+     - -37.8
+     - +10.9 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`t24_top_bands`
+   * - t32
+     - arouca_int
+     - ed311f6
+     - Whole sign-off: setup -22.1 at SS (13 endpoints), 1 slew pin; DRC, drop, clocks pass
+     - -4.8
+     - -11.5
+     - +11.2 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`t24_top_bands`
