@@ -214,8 +214,12 @@ record where there is one.
        evened tree took the worst setup from -208.9 to -118.6 ps (runs t10,
        t16). The md valid pins no longer feed the stages' bank enables
        (commit 74b9350), which cleared links 0 to 5. Stronger spine
-       repeaters did not route (t18 trials).
+       repeaters did not route (t18 trials) until the stages of links 4 to 7
+       stood side by side in channel 3, each link's runs in a column of their
+       own, with BUFx16f repeaters and repeaters on the timestamp runs (runs
+       t24 to t32).
      - Setup of the routed top at SS.
-     - Open: -136.4 ps, 218 endpoints in sign-off's timing check (run t18),
-       links 6 and 7 and the timestamp run
+     - Open: -22.1 ps, 13 endpoints in sign-off (run t32), the timestamp and
+       configuration runs to slices 7 and 4, link 7's stage to slice 7 and
+       the md inputs of links 4 and 6
 
