@@ -118,14 +118,33 @@ $(eval $(call top_stage,5_route,route,4_groute,,$(TOP_BOTH_CORNERS)))
 # left by the margin under 0 (run t16).
 export TOP_REPAIR_ROUNDS := 2
 export TOP_REPAIR_HOLD_MARGIN := 2
-# Clock buffer for the useful skew at link 6's stage (about 30 ps on its leaf nets) and for
-# the slice clock pins, where one adds about 28 ps at SS
+# Sign-off's extraction lumps a long net's capacitance into fewer segments than the
+# router's, and read run t32's worst path 17.6 ps slower (t28: 27.6 ps), most of it on the
+# runs over the slices and on the clock. Routed repair keeps that much in hand.
+export TOP_ROUTED_SETUP_MARGIN := 30
+# Clock buffer for coarse steps at the slice clock pins, where one adds about 28 ps at SS.
+# The fine step there, and the useful skew at the metadata stages, pick one of the delay
+# cells by trial. The slice pins are held within half the 20 ps allowed between taps.
 export TOP_SKEW_BUFFER := BUFx8_ASAP7_75t_R
 export TOP_SLICE_CLOCK_STEP_PS := 28
-$(eval $(call top_stage,5_repair,route_repair,5_route,TOP_CLOCK_MAX_SKEW TOP_SETUP_MARGIN TOP_REPAIR_ROUNDS \
-	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
+export TOP_SLICE_CLOCK_SPREAD_PS := 10
+# Inputs of a stage that read under this in the routed repair's session get useful skew.
+# That session reads them about 40 ps worse than sign-off (run t34), and the last of them
+# are left to repair and the ECO stage.
+export TOP_STAGE_SKEW_TARGET_PS := 0
+export TOP_SLICE_CLOCK_DELAY_CELLS := BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R \
+	BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
+$(eval $(call top_stage,5_repair,route_repair,5_route,TOP_CLOCK_MAX_SKEW TOP_ROUTED_SETUP_MARGIN TOP_REPAIR_ROUNDS \
+	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_SKEW_TARGET_PS TOP_SLICE_CLOCK_DELAY_CELLS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
 	tools/hooks/top_clock_repair.tcl))
-$(eval $(call top_stage,6_final,final,5_repair,TOP_FILL_CELLS,$(TOP_BOTH_CORNERS)))
+# The last setup misses go to lower threshold voltage in place, judged at SS alone and with
+# the gap between the router's timing and sign-off's kept in hand. The gap was 17.6 to
+# 27.6 ps on the worst paths of runs t28 and t32, and 50.0 ps on link 6's input that missed
+# by 2.3 ps at sign-off in run t34 (47.7 ps here): 41.3 ps from extraction, whose long nets
+# in channel 3 came out with 40% more slew, and 8.7 ps from the delay calculation.
+export TOP_ECO_SETUP_MARGIN := 60
+$(eval $(call top_stage,5_eco,eco_timing,5_repair,TOP_ECO_SETUP_MARGIN,TOP_CORNER=SS))
+$(eval $(call top_stage,6_final,final,5_eco,TOP_FILL_CELLS,$(TOP_BOTH_CORNERS)))
 
 # The ECO trial takes the placed base, moves the metadata pins and their port buffers to
 # the south edge and routes again, before any clock tree.

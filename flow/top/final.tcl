@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_stage 5_repair
+load_stage 5_eco
 set block [ord::get_db_block]
 
 filler_placement $::env(TOP_FILL_CELLS)
@@ -19,6 +19,9 @@ set markers [$block findMarkerCategory DRC]
 set drc_markers [expr {$markers eq "NULL" ? 0 : [$markers getMarkerCount]}]
 
 # Extracted timing, the same parasitics read for each corner
+# With both corners loaded the port budgets count from a register chosen for both, so the
+# port paths here differ from sign-off's, which times each corner alone. The ECO stage's
+# report has SS alone.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 foreach scene $::scenes {

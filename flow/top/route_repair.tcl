@@ -10,15 +10,27 @@ set block [ord::get_db_block]
 # Leftover route violations
 clean_route $out_dir/reports/route_drc.rpt route_drc
 
+# Timing sees the extracted wires only once they are read back as SPEF, and repair
+# estimates the nets that it adds or changes from the layers below.
+set extraction [list -ext_model_file $platform/rcx_patterns.rules]
+set_wire_rc -signal -layers {M4 M7}
+set_wire_rc -clock -layers {M6 M7}
+proc annotate_parasitics {} {
+    extract_parasitics {*}$::extraction
+    write_spef $::out_dir/5_repair_work.spef
+    foreach scene $::scenes {
+        read_spef -corner $scene $::out_dir/5_repair_work.spef
+    }
+}
+
 # The tree was balanced on estimated wires, and its routes come out on other layers and
 # lengths. It is evened out on the routed and extracted wires first.
-set extraction [list -ext_model_file $platform/rcx_patterns.rules]
-extract_parasitics {*}$extraction
+annotate_parasitics
 write_report repair_clock_before.rpt {report_clock_latency -include_internal_latency}
 set route_options {}
 run_hook top_route_options
 run_hook top_clock_repair
-extract_parasitics {*}$extraction
+annotate_parasitics
 write_report repair_clock_after.rpt {report_clock_latency -include_internal_latency}
 write_report repair_before.rpt {
     report_worst_slack -max
@@ -27,65 +39,214 @@ write_report repair_before.rpt {
     report_checks -path_delay max -group_path_count 200 -format end
 }
 
-# Useful skew at link 6's stage
-# Link 6's data registers came out 25 to 32 ps before the mean of the top's registers in
-# runs t24 to t26, and its input runs from two slices away missed setup by up to 56 ps,
-# while its runs on to slice 6 had 70 ps and more to spare. Where they are still more than
-# 10 ps early, each leaf net gives their clock pins a buffer of their own.
-proc mean_arrival {pins} {
-    set sum 0.0
-    foreach pin $pins { set sum [expr {$sum + [get_property $pin arrival_max_rise]}] }
-    expr {$sum / [llength $pins]}
-}
-proc skew_link_6 {} {
-    set registers [get_cells {gen_port\[6\].u_md_stage.main_data_n* gen_port\[6\].u_md_stage.skid_data_n*}]
-    set stage_pins [get_pins -of_objects $registers -filter "name == CLK"]
-    set top_pins [lmap pin [get_pins -hierarchical */CLK] {
-        if {[get_property $pin arrival_max_rise] in {"" INF}} continue
-        set pin
-    }]
-    set early [expr {[mean_arrival $top_pins] - [mean_arrival $stage_pins]}]
-    puts [format "link 6 data registers %.1f ps before the top's mean" $early]
-    if {$early < 10.0} return
-    set leaves [dict create]
-    foreach pin $stage_pins { dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin }
-    foreach {net pins} $leaves {
-        insert_buffer -buffer_cell $::env(TOP_SKEW_BUFFER) -load_pins $pins -buffer_name md6_skew -net_name md6_skew
+# Useful skew at the metadata stages
+# A stage's inputs come from the md pins over up to three slices, and its outputs go on to
+# one slice. In run t32 link 6's inputs missed setup by 10.0 ps at sign-off, and link 4's by
+# 11.5 ps, while the runs from the same registers to the slices had over 150 ps to spare.
+# This session loads both corners, and its port budgets count from a register chosen for
+# both, so it reads the inputs about 40 ps worse than sign-off at SS (run t34). Each leaf
+# net of a stage's data registers whose inputs lie under TOP_STAGE_SKEW_TARGET_PS tries the delay
+# cells on those registers' clock pins alone. It keeps the one that adds the least delay
+# and still brings the inputs to TOP_STAGE_SKEW_TARGET_PS here, or else the one that leaves
+# the most slack on both sides, if it gains over 3 ps. In run t34 the largest on every
+# leaf (BUFx2, about 50 ps) broke hold in flat timing at SS by 6.5 ps, from link 5's pins
+# to its skid registers, since over the whole block the budgets count from an earlier
+# register.
+proc worst_pin_slack {pins} {
+    set worst Inf
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
     }
-    puts "[dict size $leaves] skew buffers at link 6's stage"
+    return $worst
+}
+
+proc stage_slacks {registers} {
+    list [worst_pin_slack [get_pins -of_objects $registers -filter "name == D"]] \
+        [worst_pin_slack [get_pins -of_objects $registers -filter "name == QN"]]
+}
+
+proc skew_stages {} {
+    set added 0
+    for {set link 0} {$link < 8} {incr link} {
+        set registers [get_cells -quiet [list gen_port\\\[$link\\\].u_md_stage.main_data_n* gen_port\\\[$link\\\].u_md_stage.skid_data_n*]]
+        if {![llength $registers]} { error "no data registers at link $link's stage" }
+        set leaves [dict create]
+        foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
+            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        foreach {net pins} $leaves {
+            set cells [get_cells -of_objects $pins]
+            lassign [stage_slacks $cells] input output
+            if {$input >= $::env(TOP_STAGE_SKEW_TARGET_PS)} continue
+            set best {}
+            set best_worst [expr {min($input, $output)}]
+            set least {}
+            set least_gain Inf
+            foreach cell $::env(TOP_SLICE_CLOCK_DELAY_CELLS) {
+                insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name md${link}_skew_trial -net_name md${link}_skew_trial
+                set trial [get_cells -quiet md${link}_skew_trial*]
+                if {[llength $trial] != 1} { error "no single trial buffer at link $link's stage" }
+                lassign [stage_slacks $cells] trial_input trial_output
+                remove_buffers [get_full_name $trial]
+                if {min($trial_input, $trial_output) > $best_worst + 3.0} {
+                    set best $cell
+                    set best_worst [expr {min($trial_input, $trial_output)}]
+                }
+                set gain [expr {$trial_input - $input}]
+                if {$trial_input >= $::env(TOP_STAGE_SKEW_TARGET_PS) && $trial_output >= $trial_input && $gain < $least_gain} {
+                    set least $cell
+                    set least_gain $gain
+                }
+            }
+            if {$least ne ""} { set best $least }
+            if {$best eq ""} {
+                puts [format "link %d leaf %s: input %.1f ps, output %.1f ps, no skew buffer" $link $net $input $output]
+                continue
+            }
+            insert_buffer -buffer_cell $best -load_pins $pins -buffer_name md${link}_skew -net_name md${link}_skew
+            lassign [stage_slacks $cells] new_input new_output
+            puts [format "link %d leaf %s: input %.1f to %.1f ps, output %.1f to %.1f ps, %s" \
+                $link $net $input $new_input $output $new_output $best]
+            incr added
+        }
+    }
+    puts "$added skew buffers at the metadata stages"
 }
 
 # Slice clock pins
 # The tree is balanced on estimated wires, and after routing and the tree's own repair the
-# slice clock pins of run t28 spread 50 ps at SS (slice 3 at 344 ps, slice 4 at 394 ps), and
-# the block's registers 104.8 ps, over the 100 ps allowed. Each slice pin that comes out
-# early gets clock buffers in series ahead of it, one for every TOP_SLICE_CLOCK_STEP_PS that
-# it lies before the latest slice pin at SS (a BUFx8 there added 25 to 31 ps at SS and 13 to
-# 17 ps at FF in t28).
-proc slice_pin_arrival {slice} {
-    with_output_to_variable text { report_arrival -scene slow -digits 2 $slice/clk_core }
+# slice clock pins of run t32 still spread 20.7 ps at SS, where one BUFx8 step of 28 ps had
+# moved slice 3 from 7 ps early to 7 ps late. Every early pin now gets one delay buffer, of
+# the size whose trial lands nearest a common target at both SS and FF. Trials on run t32's
+# wires put BUFx12f at 21 ps SS and 11 ps FF, up to BUFx2 at 43 and 20 ps. A pin that lies
+# further ahead first gets TOP_SKEW_BUFFERs in series.
+proc slice_pin_arrival {slice scene} {
+    with_output_to_variable text { report_arrival -scene $scene -digits 2 $slice/clk_core }
     if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         error "no clk_core arrival at $slice/clk_core"
     }
     return $late
 }
+
+proc delay_slice_clock {slice cell name} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [[[$block findInst $slice] findITerm clk_core] getAvgXY] found x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $slice/clk_core] -location $location \
+        -buffer_name $name -net_name $name
+    set added [get_cells -quiet ${name}*]
+    if {[llength $added] != 1} { error "no single buffer named $name at $slice" }
+    return [get_full_name $added]
+}
+
+# Each trial buffer is removed by its own name, since remove_buffers without one takes
+# every buffer of the design.
+proc slice_clock_options {slice} {
+    set options [list [list {} [slice_pin_arrival $slice slow] [slice_pin_arrival $slice fast]]]
+    foreach cell $::env(TOP_SLICE_CLOCK_DELAY_CELLS) {
+        set trial [delay_slice_clock $slice $cell ${slice}_clock_trial]
+        lappend options [list $cell [slice_pin_arrival $slice slow] [slice_pin_arrival $slice fast]]
+        remove_buffers $trial
+    }
+    return $options
+}
+
+proc value_spread {values} {
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+# Within TOP_SLICE_CLOCK_SPREAD_PS the choice with fewer buffers wins. The pins of run t34
+# spread 11 ps at FF without buffers, in another order than at SS, so all eight took one.
+proc better_choice {spread count best_spread best_count} {
+    set tolerance $::env(TOP_SLICE_CLOCK_SPREAD_PS)
+    if {$spread <= $tolerance && $best_spread <= $tolerance} {
+        return [expr {$count < $best_count || ($count == $best_count && $spread < $best_spread)}]
+    }
+    return [expr {$spread < $best_spread}]
+}
+
 proc balance_slice_clocks {} {
     set block [ord::get_db_block]
     set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
-    set arrivals [dict create]
-    foreach slice $slices { dict set arrivals $slice [slice_pin_arrival $slice] }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set dbu [$block getDbUnitsPerMicron]
-    dict for {slice arrival} $arrivals {
-        set count [expr {int(round(($latest - $arrival) / $::env(TOP_SLICE_CLOCK_STEP_PS)))}]
-        lassign [[[$block findInst $slice] findITerm clk_core] getAvgXY] found x y
-        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 1.0}]]
-        for {set buffer 0} {$buffer < $count} {incr buffer} {
-            insert_buffer -buffer_cell $::env(TOP_SKEW_BUFFER) -load_pins [get_pins $slice/clk_core] \
-                -location $location -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
+
+    # Coarse steps
+    for {set step 0} {$step < 4} {incr step} {
+        set arrivals [lmap slice $slices { slice_pin_arrival $slice slow }]
+        set latest [tcl::mathfunc::max {*}$arrivals]
+        set moved 0
+        foreach slice $slices arrival $arrivals {
+            if {$latest - $arrival > $::env(TOP_SLICE_CLOCK_STEP_PS) + 20.0} {
+                delay_slice_clock $slice $::env(TOP_SKEW_BUFFER) ${slice}_clock_delay
+                puts [format "%s clock pin at %.1f ps, one coarse delay buffer" $slice $arrival]
+                set moved 1
+            }
         }
-        puts [format "%s clock pin at %.1f ps, %d delay buffers" $slice $arrival $count]
+        if {!$moved} break
     }
+
+    # Fine step, one buffer at most, chosen for the smallest spread at SS and FF
+    set options [dict create]
+    foreach slice $slices { dict set options $slice [slice_clock_options $slice] }
+    set best {}
+    set best_spread Inf
+    set best_count 0
+    dict for {slice slice_options} $options {
+        foreach target $slice_options {
+            lassign $target - target_slow target_fast
+            set choice [dict create]
+            dict for {other other_options} $options {
+                set nearest {}
+                set nearest_cost Inf
+                foreach option $other_options {
+                    lassign $option - slow fast
+                    set cost [expr {max(abs($slow - $target_slow), abs($fast - $target_fast))}]
+                    if {$cost < $nearest_cost} {
+                        set nearest $option
+                        set nearest_cost $cost
+                    }
+                }
+                dict set choice $other $nearest
+            }
+            set slow_values [lmap option [dict values $choice] { lindex $option 1 }]
+            set fast_values [lmap option [dict values $choice] { lindex $option 2 }]
+            set choice_spread [expr {max([value_spread $slow_values], [value_spread $fast_values])}]
+            set count [llength [lsearch -all -not -index 0 [dict values $choice] {}]]
+            if {[better_choice $choice_spread $count $best_spread $best_count]} {
+                set best $choice
+                set best_spread $choice_spread
+                set best_count $count
+            }
+        }
+    }
+    dict for {slice option} $best {
+        lassign $option cell slow fast
+        if {$cell ne ""} {
+            delay_slice_clock $slice $cell ${slice}_clock_delay
+        }
+        puts [format "%s clock pin to %.1f ps SS, %.1f ps FF, delay buffer %s" $slice $slow $fast \
+            [expr {$cell eq "" ? "none" : $cell}]]
+    }
+    puts [format "slice clock pins spread %.1f ps by trial" $best_spread]
+}
+
+# Slew on the spine's runs
+# The runs are kept from repair, but a run that the router had to lead round a crowded
+# band can break the slew limit (u_slice_5/md_data[138], 0.38 ns against 0.32 ns, run t32,
+# over a detour through the west strip). Such nets are released to repair_design.
+proc release_slew_nets {} {
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set released {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+        set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            lappend released [$net getName]
+        }
+    }
+    puts "[llength $released] spine nets over the slew limit released to repair: $released"
 }
 
 # Repair
@@ -96,17 +257,18 @@ set cells_before [llength [$block getInsts]]
 set summary [open $out_dir/reports/repair_summary.txt w]
 for {set round 1} {$round <= $::env(TOP_REPAIR_ROUNDS)} {incr round} {
     if {$round > 1} {
-        extract_parasitics {*}$extraction
+        annotate_parasitics
     }
     puts $summary "round_${round}_setup_wns_ps [format %.1f [worst_slack -max]]"
     puts $summary "round_${round}_hold_wns_ps [format %.1f [worst_slack -min]]"
     global_route -start_incremental
     if {$round == 1} {
         balance_slice_clocks
-        skew_link_6
+        skew_stages
+        release_slew_nets
     }
     repair_design
-    repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
+    repair_timing -setup -setup_margin $::env(TOP_ROUTED_SETUP_MARGIN) -repair_tns 100
     repair_timing -hold -hold_margin $::env(TOP_REPAIR_HOLD_MARGIN)
     detailed_placement
     global_route -end_incremental
