@@ -134,8 +134,11 @@ export TOP_SLICE_CLOCK_SPREAD_PS := 10
 export TOP_STAGE_SKEW_TARGET_PS := 0
 export TOP_SLICE_CLOCK_DELAY_CELLS := BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R \
 	BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
+# A stage's leaf nets have about 20 registers. BUFx2 gave them 100 ps of slew at SS and
+# 60.6 ps at TT, over sign-off's 60 ps (run t36), and BUFx3 66.5 ps at SS.
+export TOP_STAGE_SKEW_CELLS := $(filter-out BUFx2_ASAP7_75t_R,$(TOP_SLICE_CLOCK_DELAY_CELLS))
 $(eval $(call top_stage,5_repair,route_repair,5_route,TOP_CLOCK_MAX_SKEW TOP_ROUTED_SETUP_MARGIN TOP_REPAIR_ROUNDS \
-	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_SKEW_TARGET_PS TOP_SLICE_CLOCK_DELAY_CELLS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
+	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_SKEW_TARGET_PS TOP_SLICE_CLOCK_DELAY_CELLS TOP_STAGE_SKEW_CELLS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
 	tools/hooks/top_clock_repair.tcl))
 # The last setup misses go to lower threshold voltage in place, judged at SS alone and with
 # the gap between the router's timing and sign-off's kept in hand. The gap was 17.6 to

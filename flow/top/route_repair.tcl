@@ -67,6 +67,7 @@ proc stage_slacks {registers} {
 }
 
 proc skew_stages {} {
+    if {![llength $::env(TOP_STAGE_SKEW_CELLS)]} { error "no delay cells for the stages' skew" }
     set added 0
     for {set link 0} {$link < 8} {incr link} {
         set registers [get_cells -quiet [list gen_port\\\[$link\\\].u_md_stage.main_data_n* gen_port\\\[$link\\\].u_md_stage.skid_data_n*]]
@@ -83,7 +84,7 @@ proc skew_stages {} {
             set best_worst [expr {min($input, $output)}]
             set least {}
             set least_gain Inf
-            foreach cell $::env(TOP_SLICE_CLOCK_DELAY_CELLS) {
+            foreach cell $::env(TOP_STAGE_SKEW_CELLS) {
                 insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name md${link}_skew_trial -net_name md${link}_skew_trial
                 set trial [get_cells -quiet md${link}_skew_trial*]
                 if {[llength $trial] != 1} { error "no single trial buffer at link $link's stage" }
