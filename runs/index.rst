@@ -475,3 +475,69 @@ commit that holds it.
      - 0
      - -
      - :doc:`t24_top_bands`
+   * - t33
+     - arouca_int
+     - ce22aba
+     - Routed repair on read-back parasitics, 30 ps margin, slice clock pins by trial
+     - -13.3
+     - -13.3
+     - +11.2 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`t33_routed_parasitics`
+   * - t34
+     - arouca_int
+     - ce22aba
+     - Stage skew, slew nets released; sign-off slack and electrical: -2.3 ps on 1 endpoint, 0 slew pins
+     - -8.2
+     - -38.7
+     - +11.3 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`t33_routed_parasitics`
+   * - t35
+     - arouca_int
+     - ce22aba
+     - SLVT swap stage at SS alone, 60 ps margin; sign-off setup passes; flat hold -6.5 ps at SS
+     - +18.8
+     - 0
+     - +11.3 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`t33_routed_parasitics`
+   * - t36
+     - arouca_int
+     - ce22aba
+     - Smallest stage skew that serves; whole sign-off FAIL on clock slew at TT only (34 pins, 60.6 ps)
+     - +59.3
+     - 0
+     - +5.9 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`t33_routed_parasitics`
+   * - t37
+     - arouca_int
+     - ce22aba
+     - Channels at 12 um, stopped at global route
+     - -282.3
+     - -8,550
+     - -3.2 (FF)
+     - 11,891
+     - -
+     - -
+     - :doc:`t37_narrow_channels`
+   * - t38
+     - arouca_int
+     - 0ee3704
+     - Stage skew without BUFx2; whole sign-off: SIGNOFF PASS (setup +38.3 ps at SS, hold +8.2 ps at FF)
+     - +47.1
+     - 0
+     - +4.6 (FF)
+     - 2
+     - 0
+     - 6,642 (sign-off)
+     - :doc:`t33_routed_parasitics`
