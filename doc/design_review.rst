@@ -217,9 +217,11 @@ record where there is one.
        repeaters did not route (t18 trials) until the stages of links 4 to 7
        stood side by side in channel 3, each link's runs in a column of their
        own, with BUFx16f repeaters and repeaters on the timestamp runs (runs
-       t24 to t32).
+       t24 to t32). The routed repair then worked on its extracted wires with
+       a margin for sign-off's slower extraction, the stages' data registers
+       got useful skew, and a last stage swaps the cells of paths near
+       failing to SLVT in place (runs t33 to t38).
      - Setup of the routed top at SS.
-     - Open: -22.1 ps, 13 endpoints in sign-off (run t32), the timestamp and
-       configuration runs to slices 7 and 4, link 7's stage to slice 7 and
-       the md inputs of links 4 and 6
+     - Passed: +38.3 ps at SS and +8.2 ps of hold at FF in the top's
+       sign-off (run t38)
 

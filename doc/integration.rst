@@ -21,17 +21,20 @@ is committed.
      - Top (``arouca_int``)
    * - GDS
      - ``build/int_slice/6_final.gds``
-     - ``build/arouca_int/6_final.gds`` (not yet built)
+     - ``build/arouca_int/6_final.gds``
    * - Netlist
      - ``build/int_slice/6_final.v``
-     - ``build/arouca_int/6_final.v`` (not yet built)
+     - ``build/arouca_int/6_final.v``
    * - Constraints
      - ``constraints/int_slice.sdc`` (``MODE`` = ``func`` or ``shift``)
      - ``constraints/arouca_int.sdc`` (``MODE`` = ``func`` or ``shift``)
+   * - SPEF
+     - ``build/int_slice/6_final.spef``
+     - ``build/arouca_int/6_final.spef``
    * - LEF, Liberty
      - ``build/int_slice/abstract/int_slice.lef``, ``int_slice_SS.lib``,
        ``int_slice_TT.lib``, ``int_slice_FF.lib``
-     - not yet built
+     - not built
 
 Neighbours
 ----------

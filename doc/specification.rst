@@ -180,13 +180,16 @@ slice's insertion delay from its timing view, so the slices' clock pins come
 out early by that delay and the top's registers come out with the slices'
 registers. The tree is balanced on estimated wires and evened out again on
 the routed and extracted top, where its routes come out on other layers and
-lengths. There the slice clock pins had spread 50 ps at SS, so each slice pin
-that lies before the latest one then gets a clock buffer (about 28 ps at SS)
-for every 28 ps of the gap, which leaves them within about 20 ps. The inputs of link 6 reach its stage from two
-slices away, while the stage's outputs to slice 6 have time to spare. If the
-stage's data registers come out more than 10 ps before the mean of the top's
-registers on the routed top, each of their leaf nets gets one more clock
-buffer (about 30 ps), which moves that time to the input side. In the slice the SRAM clock pins hang on the
+lengths. There each slice pin that lies early gets one clock buffer, of the
+size whose trial delay (about 21 to 43 ps at SS and 11 to 20 ps at FF) brings
+the eight pins nearest together at both corners, which leaves them within
+10 ps. A pin more than about 48 ps early first gets 28 ps buffers in series.
+The inputs of links 4 to 7 reach their stages from up to three slices away,
+while the stages' outputs to the slices have over 150 ps to spare. Where a
+leaf net of a stage's data registers has inputs within the repair margin,
+those registers get a clock buffer of their own, of the size that leaves the
+most slack on both sides, which moves that time to the input side.
+In the slice the SRAM clock pins hang on the
 register tree, not on a separate macro tree. Skew over every register of the
 block (flops and register files, clock gates aside) is held within 100 ps, as
 measured by flat timing across the hierarchy.
@@ -350,7 +353,16 @@ channel and in each of channels 6 to 3, spread over the bands of links 4 and
 5. Each kind of run has its own row of repeaters in a channel. Runs over a
 slice can only be buffered in the channels, so these repeaters (BUFx16f, 4,182
 of them in run t32) are placed by the flow and the wires between them are
-kept from repair, which otherwise split each run with small buffers.
+kept from repair, which otherwise split each run with small buffers. A run
+that the router had to lead round a crowded band, and that then breaks the
+slew limit, is released to repair on the routed top.
+
+The routed top is repaired on its extracted wires with 30 ps of setup margin,
+because sign-off's extraction reads the long runs 18 to 28 ps slower than the
+router's. The last misses are then mended in place on the routed database, at
+SS alone as sign-off times it: each combinational cell on a path within 25 ps
+of failing is swapped to its SLVT version, which has the same footprint, so
+no wire moves.
 
 A stage's data banks load through enables rather than clock gates. A gate's
 enable comes from the md pins and from the slice's ready several hundred
@@ -418,8 +430,32 @@ The slice's budgets follow from the top's. The top's share of a packet path is
 80 ps (a port buffer and about 20 um of wire), so the slice sees 376 + 80 =
 456 ps outside on its packet pins and keeps 485 ps inside, which its pin
 registers use only in part. In the ECO revision the outside share grows to
-471 + 80 = 551 ps, leaving 390 ps, which the registers at the slice's pins
-meet with few changes.
+471 + 80 = 551 ps, leaving 390 ps. On the routed slice of run s09, timed at
+SS on the flow's extraction, the packet paths have this much slack at the
+base's 456 ps, and so this much at the ECO's 551 ps:
+
+.. list-table:: Slice packet paths against the ECO's budget (SS)
+   :header-rows: 1
+
+   * - Path
+     - Slack at 456 ps
+     - At 551 ps
+   * - ``pkt_in_*`` inputs to the input register
+     - +223.9 ps
+     - +128.9 ps
+   * - ``pkt_in_credit`` and ``pkt_in_link`` outputs
+     - +207.3 ps
+     - +112.3 ps
+   * - ``pkt_out_*`` outputs from the output stage
+     - +85.0 ps
+     - -10.0 ps
+   * - ``pkt_out_ready`` to the output stage's clock gate enable
+     - +62.6 ps
+     - -32.4 ps
+
+The slice's ECO therefore has to take about 10 ps off the output stage's
+paths to its pins and about 32 ps off the ready input's path to its clock
+gate, within 2% of the slice's instances.
 
 .. list-table:: Slice port budgets (func)
    :header-rows: 1
