@@ -40,6 +40,7 @@ all: slice-place
 
 include tools/tools.mk
 include flow/slice.mk
+include flow/slice_eco.mk
 -include flow/top.mk
 include flow/flat.mk
 include flow/scan.mk
