@@ -72,17 +72,18 @@ $(TOP_DIR)/$(1).odb: $(TOP_STAMPS)/$(1).sig
 endef
 
 # floorplan, reading the netlist
-# Channel widths in um, S and 0 to 7 from south to north. They follow the horizontal routing
-# that the first global routes asked of each channel (run t05): the metadata pins of links
-# 4 to 7 turn in channels 4 and 5, channel 3 holds five metadata stages, and channel 7 holds
-# the global units under the north pins.
-export TOP_CHANNEL_UM := 10 10 10 24 24 24 24 10 28
+# Channel widths in um, S and 0 to 7 from south to north. Channel 7 is measured from slice 7
+# to the die's edge.
+export TOP_CHANNEL_UM := 10 12 12 12 12 12 12 12 12
+# The channel of each link's metadata stage, links 0 to 7. Link 7's stage sits in channel 6,
+# since the north channel holds the global units.
+export TOP_MD_STAGE_CHANNELS := 0 1 2 3 4 5 6 6
 # The specification allows channels of at most 12 um, the end bands included.
 TOP_MAX_CHANNEL_UM := 12
 $(TOP_STAMPS)/1_floorplan.sig: $(TOP_NETLIST) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ --files $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_SCRIPTS)/common.tcl \
-		$(TOP_SDC) $(TOP_STAMPS)/synth.sig --env $(TOP_LAYOUT_ENV) TOP_SCAN_EXCLUDE TOP_CHANNEL_UM
+		$(TOP_SDC) $(TOP_STAMPS)/synth.sig --env $(TOP_LAYOUT_ENV) TOP_SCAN_EXCLUDE TOP_CHANNEL_UM TOP_MD_STAGE_CHANNELS
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.sig
 	mkdir -p $(@D)
@@ -101,7 +102,7 @@ $(eval $(call top_stage,2_pdn,pdn,1_floorplan))
 # Port buffers and repeaters of the metadata runs. Their legs over a slice are RC bound, and
 # on the wires of run t24 BUFx16f took 34 ps off link 6 against BUFx8 (BUFx24: 12 ps).
 export TOP_SPINE_REPEATER := BUFx16f_ASAP7_75t_R
-$(eval $(call top_stage,3_place,place,2_pdn,TOP_SPINE_REPEATER,,$(TOP_SCRIPTS)/scan_stitch.tcl))
+$(eval $(call top_stage,3_place,place,2_pdn,TOP_SPINE_REPEATER TOP_MD_STAGE_CHANNELS,,$(TOP_SCRIPTS)/scan_stitch.tcl))
 $(eval $(call top_stage,3_cts,cts,3_place,TOP_CLOCK_ROOT TOP_CLOCK_BUFFERS TOP_CLOCK_MAX_SKEW TOP_SETUP_MARGIN \
 	TOP_HOLD_MARGIN,$(TOP_BOTH_CORNERS),tools/hooks/top_cts_options.tcl))
 # Setup is not repaired on global-route parasitics. There the runs over the slices read

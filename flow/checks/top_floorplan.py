@@ -29,9 +29,10 @@ def slices_in_column(design, width, height, channels, max_channel, problems):
         planned = channels[name]
         if not planned - 0.3 <= size <= planned + 0.6:
             problems.append(f"channel {name} is {size:.2f} um, planned {planned:g} um")
-        # The bands at the die's south and north edges count as channels too.
-        if size > max_channel + 0.05:
-            problems.append(f"channel {name} is {size:.2f} um, over the specification's {max_channel:g} um")
+        # The bands at the die's south and north edges count as channels too. Sizes are whole
+        # database units, so the limit holds to a thousandth of a micron.
+        if size > max_channel + 0.0005:
+            problems.append(f"channel {name} is {size:.3f} um, over the specification's {max_channel:g} um")
     return boxes
 
 

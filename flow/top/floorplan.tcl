@@ -45,6 +45,13 @@ foreach name $channel_names um $channel_um {
     }
 }
 set die_height [expr {$y + $margin_y}]
+# The north band counts from slice 7 to the die's edge, so the die ends there when the
+# rows and the slice grid would make the band wider than TOP_CHANNEL_UM (12.04 um for 12 um,
+# run t41). The top row keeps at least 0.1 um to the edge.
+set north_edge [expr {$slice_y(7) + $slice_height + round([lindex $channel_um end] * $dbu)}]
+if {$north_edge < $y + $dbu / 10} { error "channel 7 leaves no room above the top row" }
+set die_height [expr {min($die_height, $north_edge)}]
+set core_top $y
 puts [format "die %.3f x %.3f um, west strip %.3f um, east strip %.3f um, slice %.3f x %.3f um" \
     [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}] \
     [expr {double($slice_x) / $dbu}] [expr {double($die_width - $slice_x - $slice_width) / $dbu}] \
@@ -52,7 +59,7 @@ puts [format "die %.3f x %.3f um, west strip %.3f um, east strip %.3f um, slice 
 
 set die_um [list 0 0 [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}]]
 set core_um [list [expr {double($margin_x) / $dbu}] [expr {double($margin_y) / $dbu}] \
-    [expr {double($die_width - $margin_x) / $dbu}] [expr {double($die_height - $margin_y) / $dbu}]]
+    [expr {double($die_width - $margin_x) / $dbu}] [expr {double($core_top) / $dbu}]]
 initialize_floorplan -die_area $die_um -core_area $core_um -site [$site getName]
 source $platform/openRoad/make_tracks.tcl
 
@@ -99,8 +106,15 @@ for {set n 0} {$n < 8} {incr n} {
 set middle [expr {$die_height / 2}]
 set_io_pin_constraint -pin_names clk_core -region left:[span [expr {$middle - $dbu}] [expr {$middle + $dbu}]]
 
+# North pins: AXI4-Lite over the west half, time of day over the east half. Left to
+# themselves they gathered at x 60 to 110 um, and the wiring between them and their units
+# overflowed the 12 um north channel there (run t39).
+set west_half [span $slice_x [expr {$slice_x + $slice_width * 45 / 100}]]
+set east_half [span [expr {$slice_x + $slice_width * 55 / 100}] [expr {$slice_x + $slice_width}]]
+set_io_pin_constraint -pin_names [port_names axi_*] -region top:$west_half
+set_io_pin_constraint -pin_names [concat [port_names tod_*] [port_names clk_tod]] -region top:$east_half
 set north {}
-foreach pattern {axi_* tod_* clk_tod rst_* scan_*} { lappend north {*}[port_names $pattern] }
+foreach pattern {rst_* scan_*} { lappend north {*}[port_names $pattern] }
 set_io_pin_constraint -pin_names $north -region top:*
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
@@ -108,30 +122,21 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance
 # Unit fences
 # Each channel's units are fenced into their channel, and the fences are taken off after
 # the first legal placement so that repair and tree buffers can use any free row.
-# Channel 3 holds five metadata stages. Port 3's stage and units take the lower rows across
-# the slices' width, over slice 3's own pins. The stages of links 4 to 7 share the upper
-# rows in four bands side by side, link 7 westmost, so that the runs of each link climb
-# over the slices in a column of its own. With every stage under the slices' md pins
-# (x 40 to 110 um), eight links' runs shared that column over slice 4, and the global
-# router sent 410 of them round through the strips (run t19). The bands stop at the
-# strips, so that no run to a stage climbs in a strip.
-set fence_names {S 0 1 2 3 4 5 6 7 3_4 3_5 3_6 3_7}
+# Each metadata stage sits in the channel that TOP_MD_STAGE_CHANNELS gives its link, over
+# its slice's md pins or one slice south of them. With the stages of links 4 to 7 in
+# channel 3, that channel held 58% of its area in cells at 12 um and global route
+# overflowed by 11,891 (run t37).
+# The units of the mouth channels (2 to 5) keep 30 um east of the strip, which the md port
+# buffers and the runs leaving them fill. With the units there as well, detailed route left
+# 9 to 41 shorts at channel 2's west end (runs t43 and t45a), and none without them (t45b).
+set fence_names $channel_names
 foreach name $channel_names {
-    set fence_box($name) [list $margin_x $channel_low($name) [expr {$die_width - $margin_x}] $channel_high($name)]
+    set west [expr {$name in {2 3 4 5} ? $slice_x + 30 * $dbu : $margin_x}]
+    set fence_box($name) [list $west $channel_low($name) [expr {$die_width - $margin_x}] $channel_high($name)]
 }
-set channel_rows [expr {($channel_high(3) - $channel_low(3)) / $row_height}]
-set band_low [expr {$channel_low(3) + $channel_rows * 2 / 5 * $row_height}]
-set fence_box(3) [list $slice_x $channel_low(3) [expr {$slice_x + $slice_width}] $band_low]
-set band_sites [expr {$slice_width / $site_width / 4}]
-foreach name {3_7 3_6 3_5 3_4} position {0 1 2 3} {
-    set west [expr {$slice_x + $position * $band_sites * $site_width}]
-    set east [expr {$position == 3 ? $slice_x + $slice_width : $west + $band_sites * $site_width}]
-    set fence_box($name) [list $west $band_low $east $channel_high(3)]
-}
-set md_stage_channel {0 0 1 1 2 2 3 3 4 3_4 5 3_5 6 3_6 7 3_7}
 set units {}
 for {set n 0} {$n < 8} {incr n} {
-    lappend units "gen_port\[$n\].u_md_stage" [dict get $md_stage_channel $n]
+    lappend units "gen_port\[$n\].u_md_stage" [lindex $::env(TOP_MD_STAGE_CHANNELS) $n]
     foreach unit {u_port_regs u_util_meter u_reg_bus_stage} { lappend units "gen_port\[$n\].$unit" $n }
     foreach tap {stage3_port stage4_port} { lappend units "u_reset_pipeline.$tap\[$n\]" $n }
 }

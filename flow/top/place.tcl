@@ -55,12 +55,11 @@ foreach group [$block getGroups] {
 
 # Metadata spine
 # Each link's port buffers stand at their pins, which sit at the mouths of channels 2 to 5,
-# two links to a mouth. Every bit then gets a repeater where it turns
-# from its pin's channel onto M7, straight over the cells that it serves in its stage, and
-# one in each channel that it crosses on the way to the stage. The stages of links 5 to 7
-# sit in channel 3, and their runs on to the slice pins get a repeater in each channel
-# that they cross. Runs over a slice can only be buffered in the
-# channels, and repair on its own puts small cells on them wherever rows happen to be free.
+# two links to a mouth. Every bit then gets a repeater where it turns from its pin's
+# channel onto M7, straight over the cells that it serves in its stage, and one in each
+# channel that it crosses on the way to its stage. Runs over a
+# slice can only be buffered in the channels, and repair on its own puts small cells on
+# them wherever rows happen to be free.
 set slice_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -107,10 +106,10 @@ proc mean_x {terms} {
 }
 
 # Repeater rows
-# Several kinds of run turn in channels 4 and 5. In one row, legalizing moved repeaters
-# up to 8 um off their columns, and the detours broke the slew limit (run t18), so each
-# kind takes a row of its own, two rows apart. The narrowest channel has 36 rows.
-set lanes {md0_turn -6 md1_turn -4 md2_turn -6 md3_turn -4 md4_turn -6 md5_turn -4 md6_turn -2 md7_turn 0 spine_5 2 spine_6 4 spine_7 6 ts_slices 8 ts_south -10}
+# Several kinds of run turn in one channel. In one row, legalizing moved repeaters up to
+# 8 um off their columns, and the detours broke the slew limit (run t18), so each kind
+# takes a row of its own, two rows apart. The narrowest channel has 36 rows.
+set lanes {md0_turn -6 md1_turn -4 md2_turn -6 md3_turn -4 md4_turn -6 md5_turn -4 md6_turn -2 md7_turn 0 ts_slices 8 ts_south -10}
 proc lane_y {channel kind} {
     global channel_middle lanes row_height
     expr {$channel_middle($channel) + [dict get $lanes $kind] * $row_height}
@@ -119,7 +118,7 @@ proc lane_y {channel kind} {
 # channels from the pins' mouth to the stage, the mouth first
 proc link_channels {link} {
     set mouth [expr {2 + $link / 2}]
-    set stage [expr {$link < 4 ? $link : 3}]
+    set stage [lindex $::env(TOP_MD_STAGE_CHANNELS) $link]
     set channels {}
     for {set channel $mouth} {$channel != $stage} {incr channel [expr {$stage < $mouth ? -1 : 1}]} {
         lappend channels $channel
@@ -176,45 +175,14 @@ foreach entry $metadata_buffers {
     }
 }
 
-# Runs from the stages to slices 5 to 7
-# Each run gets a repeater in its stage's band in every channel that it crosses, and its
-# last leg runs on to the slice pin. Runs whose repeaters stepped toward the pins instead
-# (run t26) read -95.9 ps at global route, against -84.3 ps (run t28), since every slice's
-# md pins lie within x 40 to 110 um and the steps brought the runs together over slice 5.
-for {set link 5} {$link < 8} {incr link} {
-    set slice [$block findInst u_slice_$link]
-    foreach pin [$slice getITerms] {
-        set net [$pin getNet]
-        if {$net eq "NULL" || ![string match md_* [[$pin getMTerm] getName]]} continue
-        set constant 0
-        foreach term [$net getITerms] {
-            if {[string match TIE* [[[$term getInst] getMaster] getName]]} { set constant 1 }
-        }
-        if {$constant} continue
-        set others [lmap term [$net getITerms] { if {$term eq $pin} continue; set term }]
-        set stage_x [mean_x $others]
-        if {$stage_x eq ""} continue
-        set channels {}
-        for {set channel 4} {$channel < $link} {incr channel} { lappend channels $channel }
-        if {[$pin isInputSignal]} {
-            set loads [list $pin]
-        } else {
-            set channels [lreverse $channels]
-            set loads $others
-        }
-        set index 0
-        foreach channel $channels {
-            set net [add_repeater $net $loads $stage_x [lane_y $channel spine_$link] spine_${link}_[incr index]_[$pin getId]]
-        }
-    }
-}
 # Timestamp run to channel 2
 # The timestamp and configuration registers in the north channel feed the spine's south
 # registers in channel 2, five slices down. Repair alone buffered that run with small
 # inverters (-29.6 ps at SS in sign-off, run t28), so each bit gets a repeater in the north
 # channel and in every channel that it crosses. The 112 runs are spread over x 112 to 187
-# um, over the bands of links 4 and 5, in the order of their registers. Spread over x 70 to
-# 190 um they shared link 6's band, whose inputs fell from -2.0 to -37.9 ps (run t31).
+# um, in the order of their registers, east of the metadata runs over the slices. Spread
+# over x 70 to 190 um they shared a metadata link's column, whose inputs fell from -2.0 to
+# -37.9 ps (run t31).
 set south_flops {}
 set north_edge [lindex $slice_boxes 7 2]
 foreach inst [$block getInsts] {
@@ -293,6 +261,46 @@ puts "[llength $metadata_buffers] metadata port buffers at their pins, [llength 
 # Repair
 estimate_parasitics -placement
 repair_design
+
+# This repair builds the scan_en tree for the slew limit alone, and five of its nets took 65
+# loads (run t41), where the scan check allows 64. Each such net gives the western half of
+# its loads to a new buffer of its driver's size. A fanout limit on the whole design instead
+# buffered 1,268 other nets and left 83 shorts after detailed route (run t42).
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set split_nets 0
+for {set index 0} {$index < [llength $enable_nets]} {incr index} {
+    set net [lindex $enable_nets $index]
+    set loads {}
+    set driver ""
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { set driver [$term getInst]; continue }
+        lappend loads [list $term [lindex [[$term getInst] getLocation] 0]]
+        set master [[$term getInst] getMaster]
+        if {[regexp {^BUF} [$master getName]] && [$term getMTerm] eq [$master findMTerm A]} {
+            lappend enable_nets [[[$term getInst] findITerm Y] getNet]
+        }
+    }
+    if {[llength $loads] <= 64 || $driver eq ""} continue
+    set loads [lsort -integer -index 1 $loads]
+    set half [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+    set name scan_en_split_[incr split_nets]
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set output [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set ys {}
+    foreach load $half {
+        set term [lindex $load 0]
+        lappend ys [lindex [[$term getInst] getLocation] 1]
+        $term disconnect
+        $term connect $output
+    }
+    set x [lindex $half [expr {[llength $half] / 2}] 1]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $row_height * $row_height}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+}
+puts "$split_nets scan_en nets split"
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
