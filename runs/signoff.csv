@@ -28,3 +28,17 @@ int_slice,setup_slack_ns,0.054254
 int_slice,synth_cells,32948
 int_slice,timed_endpoints,38226
 int_slice,wire_length_um,366768
+int_slice_eco,bench_head_latency_cycles,8
+int_slice_eco,bench_line_gbps,418.5
+int_slice_eco,cell_area_um2,6634.28
+int_slice_eco,core_area_um2,16859.4
+int_slice_eco,die_area_um2,17459.1
+int_slice_eco,excepted_endpoints,0
+int_slice_eco,exceptions,2
+int_slice_eco,hold_slack_ns,0.008704
+int_slice_eco,period_ns,0.941
+int_slice_eco,power_mw,78.7186
+int_slice_eco,setup_slack_ns,0.016457
+int_slice_eco,synth_cells,32948
+int_slice_eco,timed_endpoints,38226
+int_slice_eco,wire_length_um,366764
