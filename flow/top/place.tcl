@@ -285,7 +285,9 @@ for {set index 0} {$index < [llength $enable_nets]} {incr index} {
     set half [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
     set name scan_en_split_[incr split_nets]
     set buffer [odb::dbInst_create $block [$driver getMaster] $name]
-    set output [odb::dbNet_create $block $name]
+    # The net must not share the buffer's name: sign-off's parasitics of such nets came out
+    # partial (run t46).
+    set output [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     set ys {}
