@@ -42,6 +42,7 @@ include tools/tools.mk
 include flow/slice.mk
 include flow/slice_eco.mk
 -include flow/top.mk
+-include flow/top_eco.mk
 include flow/flat.mk
 include flow/scan.mk
 

@@ -34,7 +34,7 @@ doc-images:
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own checks
 .PHONY: signoff signoff-slice signoff-top signoff-own
-signoff: signoff-slice signoff-top signoff-own
+signoff: signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-own
 
 # own checks of the whole block: four-state reset simulation, scan shift
 # through every top chain, flat timing with skew, the static drop of both
@@ -58,7 +58,7 @@ signoff-slice: slice-gds slice-abstract slice-checks
 	$(MAKE) slice-scan-sim
 	$(SIGNOFF) run signoff/int_slice.toml --out $(BUILD)/signoff/int_slice -j $(CI_CORES)
 
-signoff-top: signoff-slice top-gds top-groute-eco
+signoff-top: signoff-slice top-gds
 	$(PYTHON) flow/top/power_sources.py --check $(TOP_DIR)/power_sources.toml signoff/arouca_int.toml
 	$(SIGNOFF) run signoff/arouca_int.toml --out $(BUILD)/signoff/arouca_int -j $(CI_CORES)
 

@@ -150,11 +150,6 @@ export TOP_ECO_SETUP_MARGIN := 60
 $(eval $(call top_stage,5_eco,eco_timing,5_repair,TOP_ECO_SETUP_MARGIN,TOP_CORNER=SS))
 $(eval $(call top_stage,6_final,final,5_eco,TOP_FILL_CELLS,$(TOP_BOTH_CORNERS)))
 
-# The ECO trial takes the placed base, moves the metadata pins and their port buffers to
-# the south edge and routes again, before any clock tree.
-$(eval $(call top_stage,eco/3_place,eco_pins,3_place))
-$(eval $(call top_stage,eco/4_groute,groute,eco/3_place,TOP_SETUP_MARGIN TOP_GROUTE_HOLD_MARGIN TOP_GROUTE_SETUP_REPAIR,TOP_GROUTE_FROM=3_place))
-
 # GDS, with each slice's own GDS in place of its abstract
 TOP_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 TOP_LAYER_TECH := $(PLATFORM)/KLayout/asap7.lyt
@@ -168,10 +163,12 @@ $(TOP_DIR)/6_final.gds: $(TOP_STAMPS)/gds.sig
 		-rd blocks="int_slice=$(SLICE_DIR)/6_final.gds" -rd empty='fakeregfile_.*' \
 		-r $(SLICE_SCRIPTS)/merge_gds.py 2>&1 | tee $(TOP_DIR)/6_final_gds.log
 
-# The top's sign-off configuration carries the bump feed points of the power grid.
+# The top's sign-off configurations, base and ECO, carry the bump feed points of the power
+# grid.
 .PHONY: top-power-sources
 top-power-sources: $(TOP_DIR)/2_pdn.odb
 	$(PYTHON) flow/top/power_sources.py $(TOP_DIR)/power_sources.toml signoff/$(TOP).toml
+	$(PYTHON) flow/top/power_sources.py $(TOP_DIR)/power_sources.toml signoff/$(TOP)_eco.toml
 
 .PHONY: top-cts top-route top-final top-gds
 top-cts: $(TOP_DIR)/3_cts.odb
@@ -180,17 +177,16 @@ top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
 # spine measurement on the routed guides
-%/spine.txt: %/4_groute.odb flow/checks/top_spine.py
-	$(PYTHON) flow/checks/top_spine.py --guides $*/4_groute.guide --def $*/4_groute.def --lef $(SLICE_LEF) \
-		--label $(if $(findstring /eco,$*),ECO,base) | tee $@
+$(TOP_DIR)/spine.txt: $(TOP_DIR)/4_groute.odb flow/checks/top_spine.py
+	$(PYTHON) flow/checks/top_spine.py --guides $(TOP_DIR)/4_groute.guide --def $(TOP_DIR)/4_groute.def \
+		--lef $(SLICE_LEF) --label base | tee $@
 
-.PHONY: top-floorplan top-place top-groute top-groute-eco
+.PHONY: top-floorplan top-place top-groute
 top-floorplan: $(TOP_DIR)/2_pdn.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-groute: $(TOP_DIR)/spine.txt
-top-groute-eco: $(TOP_DIR)/eco/spine.txt
 
-# flow checks on the placed and routed base, and on the ECO trial's pins and routes
+# flow checks on the placed and routed base
 TOP_CHECK_LOGS := $(TOP_DIR)/synth/synth.log $(TOP_DIR)/1_floorplan.log $(TOP_DIR)/3_place.log $(TOP_DIR)/4_groute.log
 
 .PHONY: top-checks
@@ -205,12 +201,6 @@ top-checks: $(TOP_DIR)/6_final.odb
 		--channels '$(TOP_CHANNEL_UM)' --max-channel-um $(TOP_MAX_CHANNEL_UM)
 	$(PYTHON) flow/checks/top_scan.py $(TOP_DIR)/3_place.def --lef $(SLICE_LEF) --chains $(TOP_SCAN_CHAINS) \
 		--exclude '$(TOP_SCAN_EXCLUDE)'
-
-.PHONY: top-checks-eco
-top-checks-eco: $(TOP_DIR)/eco/4_groute.odb
-	$(PYTHON) flow/checks/top_floorplan.py $(TOP_DIR)/eco/3_place.def --lef $(SLICE_LEF) --metadata-edge south \
-		--channels '$(TOP_CHANNEL_UM)' --max-channel-um $(TOP_MAX_CHANNEL_UM) \
-		--guides $(TOP_DIR)/eco/4_groute.guide
 
 # picture of the placed top, about 300 pixels wide
 $(TOP_DIR)/3_place_small.png: $(TOP_DIR)/3_place.def $(TOP_SCRIPTS)/picture.tcl

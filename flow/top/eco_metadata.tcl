@@ -1,0 +1,316 @@
+# ECO revision on the routed top: metadata pins on the south edge
+
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+read_db $::env(TOP_ECO_START)
+read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -signal -layers {M4 M7}
+set_wire_rc -clock -layers {M6 M7}
+set_routing_layers -signal M2-M7 -clock M5-M7
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Starting cells, taps and fill aside
+proc is_physical {inst} {
+    set master [$inst getMaster]
+    expr {[$master getType] eq "CORE_SPACER" || [string match TAPCELL* [$master getName]]}
+}
+set start [dict create]
+foreach inst [$block getInsts] {
+    if {[is_physical $inst] || [[$inst getMaster] isBlock]} continue
+    dict set start [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# The base keeps its spine's wires from repair. Here they are edited, while the clock
+# tree, the registers and the slices stay as they are.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] && ![llength [$net getBTerms]]} { $net setDoNotTouch 0 }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    $net setDoNotTouch 1
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} { [$term getInst] setDoNotTouch 1 }
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} { $inst setDoNotTouch 1 }
+}
+
+remove_fillers
+global_route -start_incremental
+foreach old [glob -nocomplain $out_dir/reports/eco_drc*.rpt] { file delete $old }
+
+# Base repeaters out
+# The base's turn and crossing repeaters carry each link from its west pin to its stage.
+# From the south edge a link runs straight north, so they are taken out and each port
+# buffer drives its stage again. Every net that loses or gains a pin is routed anew.
+set touched_nets [dict create]
+proc touch {net} { dict set ::touched_nets [$net getName] 1 }
+proc is_turn {inst} { string match {md[0-7]_turn_*} [$inst getName] }
+
+set metadata {}
+foreach term [$block getBTerms] {
+    if {[regexp {^md\d_} [$term getName]]} { lappend metadata [$term getName] }
+}
+set removed 0
+foreach name $metadata {
+    set term [$block findBTerm $name]
+    foreach pin [[$term getNet] getITerms] {
+        set buffer [$pin getInst]
+        if {[$term getIoType] eq "INPUT"} {
+            set net [[$buffer findITerm Y] getNet]
+            while 1 {
+                set turns [lmap load [$net getITerms] { expr {[is_turn [$load getInst]] ? [$load getInst] : [continue]} }]
+                if {![llength $turns]} break
+                foreach turn $turns {
+                    set next [[$turn findITerm Y] getNet]
+                    foreach load [$next getITerms] {
+                        if {[$load getInst] eq $turn} continue
+                        set kept [[$load getInst] isDoNotTouch]
+                        [$load getInst] setDoNotTouch 0
+                        $load disconnect
+                        $load connect $net
+                        [$load getInst] setDoNotTouch $kept
+                    }
+                    odb::dbInst_destroy $turn
+                    odb::dbNet_destroy $next
+                    incr removed
+                }
+            }
+            touch $net
+        } else {
+            set input [$buffer findITerm A]
+            while {[set driver_net [$input getNet]] ne "NULL"} {
+                set turn ""
+                foreach other [$driver_net getITerms] {
+                    if {[$other isOutputSignal] && [is_turn [$other getInst]]} { set turn [$other getInst] }
+                }
+                if {$turn eq ""} break
+                set upstream [[$turn findITerm A] getNet]
+                set kept [$buffer isDoNotTouch]
+                $buffer setDoNotTouch 0
+                $input disconnect
+                odb::dbInst_destroy $turn
+                odb::dbNet_destroy $driver_net
+                $input connect $upstream
+                $buffer setDoNotTouch $kept
+                incr removed
+            }
+            touch [$input getNet]
+        }
+    }
+    touch [$term getNet]
+}
+puts "$removed turn repeaters taken out"
+
+# Pins on the south edge
+# The pins keep the order of the cells that their port buffers serve, from west to east,
+# and spread over the whole edge, so that the runs north share the M7 tracks over the
+# slices evenly and each jogs to its register in the stage's channel. Placed nearest their
+# registers instead, the runs crowded x 60 to 140 um and detailed route left 1,875 M7
+# shorts over slice 1. Slots are two tracks apart.
+proc far_ends {term} {
+    set ends {}
+    foreach pin [[$term getNet] getITerms] {
+        set buffer [$pin getInst]
+        set side [expr {[$term getIoType] eq "INPUT" ? "Y" : "A"}]
+        foreach other [[[$buffer findITerm $side] getNet] getITerms] {
+            if {[$other getInst] ne $buffer} { lappend ends $other }
+        }
+    }
+    return $ends
+}
+proc mean_x {terms} {
+    set xs [lmap term $terms { lindex [[$term getInst] getLocation] 0 }]
+    expr {[llength $xs] ? [tcl::mathop::+ {*}$xs] / [llength $xs] : 0}
+}
+set targets [lmap name $metadata { list $name [mean_x [far_ends [$block findBTerm $name]]] }]
+set die [$block getDieArea]
+set slot_pitch 0.096
+set first_slot [expr {int(ceil(([$die xMin] / double($dbu) + 2.0) / $slot_pitch))}]
+set last_slot [expr {int(floor(([$die xMax] / double($dbu) - 2.0) / $slot_pitch))}]
+
+set taken {}
+set rank 0
+set slot_step [expr {double($last_slot - $first_slot) / max(1, [llength $targets] - 1)}]
+foreach entry [lsort -real -index 1 $targets] {
+    set want [expr {$first_slot + int(round($rank * $slot_step))}]
+    incr rank
+    set slot ""
+    for {set step 0} {$slot eq ""} {incr step} {
+        foreach candidate [list [expr {$want + $step}] [expr {$want - $step}]] {
+            if {$candidate >= $first_slot && $candidate <= $last_slot && ![dict exists $taken $candidate]} {
+                set slot $candidate
+                break
+            }
+        }
+    }
+    dict set taken $slot 1
+    place_pin -pin_name [lindex $entry 0] -layer M5 -location [list [expr {$slot * $slot_pitch + 0.012}] 0.042] \
+        -pin_size {0.024 0.084}
+}
+
+# Port buffers into channel S, under their pins
+set slices [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    list $inst [[$inst getBBox] yMin] [[$inst getBBox] yMax]
+}]]
+set core [$block getCoreArea]
+set channel_middle(S) [expr {([$core yMin] + [lindex $slices 0 1]) / 2}]
+for {set n 0} {$n < 8} {incr n} {
+    set north [expr {$n < 7 ? [lindex $slices [expr {$n + 1}] 1] : [$core yMax]}]
+    set channel_middle($n) [expr {([lindex $slices $n 2] + $north) / 2}]
+}
+set moved_buffers {}
+foreach name $metadata {
+    set term [$block findBTerm $name]
+    foreach pin [[$term getNet] getITerms] {
+        set buffer [$pin getInst]
+        $buffer setPlacementStatus PLACED
+        $buffer setLocation [[$term getBBox] xMin] [expr {$channel_middle(S) / $row_height * $row_height}]
+        lappend moved_buffers $buffer
+    }
+}
+
+# Repeaters on the way north
+# A repeater can stand only in a channel, and a step of two channel pitches (212 um) is the
+# longest that keeps the run's slew and delay in hand, so every bit gets one in each odd
+# channel south of its stage's channel: 0, 0, 1, 1, 2, 2, 3 and 3 for links 0 to 7.
+# Outputs get the same, from the stage down.
+set repeater_master [$db findMaster $::env(TOP_SPINE_REPEATER)]
+set repeaters {}
+proc add_repeater {net loads x y name} {
+    global block repeater_master row_height repeaters
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    foreach load $loads {
+        set kept [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        $load disconnect
+        $load connect $output
+        [$load getInst] setDoNotTouch $kept
+    }
+    $repeater setLocation $x [expr {$y / $row_height * $row_height}]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    touch $net
+    touch $output
+    return $output
+}
+foreach name $metadata {
+    regexp {^md(\d)_} $name -> link
+    set stage [lindex $::env(TOP_MD_STAGE_CHANNELS) $link]
+    set channels {}
+    for {set channel 1} {$channel < $stage} {incr channel 2} { lappend channels $channel }
+    if {![llength $channels]} continue
+    set term [$block findBTerm $name]
+    set pins [[$term getNet] getITerms]
+    # The reserved bits of md data are read by nothing and have no buffer.
+    if {![llength $pins]} continue
+    if {[llength $pins] > 1} { error "$name has [llength $pins] port buffers" }
+    set buffer [[lindex $pins 0] getInst]
+    set x [lindex [$buffer getLocation] 0]
+    if {[$term getIoType] eq "INPUT"} {
+        set net [[$buffer findITerm Y] getNet]
+        set loads [lmap other [$net getITerms] { expr {[$other getInst] ne $buffer ? $other : [continue]} }]
+    } else {
+        set net [[$buffer findITerm A] getNet]
+        set loads [list [$buffer findITerm A]]
+        set channels [lreverse $channels]
+    }
+    set index 0
+    foreach channel $channels {
+        set net [add_repeater $net $loads $x $channel_middle($channel) md${link}_north_[incr index]_[$buffer getId]]
+    }
+}
+puts "[llength $moved_buffers] port buffers moved, [llength $repeaters] repeaters added"
+
+# Only the new and moved cells are placed; everything else stays locked.
+set placed_here [dict create]
+foreach inst [concat $moved_buffers $repeaters] { dict set placed_here [$inst getName] 1 }
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $placed_here [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+foreach name [dict keys $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
+
+set route_options {}
+run_hook top_route_options
+source [file dirname [info script]]/clean_route.tcl
+detailed_route -output_drc $out_dir/reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -verbose 1 {*}$route_options
+clean_route $out_dir/reports/eco_drc.rpt eco_drc
+
+# The last round's report holds what the route leaves.
+set last_report $out_dir/reports/eco_drc.rpt
+for {set round 1} {$round <= 6} {incr round} {
+    if {[file exists $out_dir/reports/eco_drc_$round.rpt]} { set last_report $out_dir/reports/eco_drc_$round.rpt }
+}
+set channel [open $last_report]
+set route_violations [regexp -all {violation type:} [read $channel]]
+close $channel
+
+filler_placement $::env(TOP_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Counts against the start: added, resized and moved cells, taps and fill aside
+set added 0
+set resized 0
+set moved 0
+set kept 0
+foreach inst [$block getInsts] {
+    if {[is_physical $inst] || [[$inst getMaster] isBlock]} continue
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+        incr added
+        continue
+    }
+    lassign [dict get $start $name] master location orient
+    if {[[$inst getMaster] getName] ne $master} { incr resized }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { incr moved }
+    incr kept
+}
+set removed_cells [expr {[dict size $start] - $kept}]
+set touched [expr {$added + $resized + $moved}]
+set allowed [expr {int(0.12 * [dict size $start])}]
+set report [open $out_dir/reports/eco_counts.txt w]
+puts $report "start_instances [dict size $start]"
+puts $report "cells_added $added"
+puts $report "cells_resized $resized"
+puts $report "cells_moved $moved"
+puts $report "cells_removed $removed_cells"
+puts $report "touched $touched"
+puts $report "allowed $allowed"
+puts $report "route_violations $route_violations"
+close $report
+if {$touched > $allowed} { error "the ECO touches $touched instances, over the $allowed allowed" }
+
+save_stage 6_final
+write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$::env(TOP_FILL_CELLS)] $out_dir/6_final.v
+if {$route_violations > 0} { error "the ECO's route leaves $route_violations violations ([file tail $last_report])" }
+
+# The database is written before extraction, which drops the router's patches.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/6_final.spef

@@ -1,0 +1,79 @@
+# arouca_int ECO revision: metadata pins on the south edge and packet ports at 50%, on the
+# routed base, with the slices of their own ECO revision
+
+TOP_ECO_DIR := $(TOP_DIR)/eco
+TOP_ECO_STAMPS := $(TOP_ECO_DIR)/stamps
+TOP_ECO_SDC := $(TOP_ECO_DIR)/$(TOP).sdc
+TOP_ECO_SLICE_LIBS := $(SLICE_ECO_VIEWS)/$(SLICE)_SS.lib $(SLICE_ECO_VIEWS)/$(SLICE)_FF.lib
+
+# constraints
+# The base's constraints stay as they are, and the ECO's are a patched copy.
+$(TOP_ECO_STAMPS)/sdc.sig: FORCE
+	@$(STAMP) $@ --files $(TOP_SDC) eco/$(TOP)/$(TOP)_sdc.patch
+
+$(TOP_ECO_SDC): $(TOP_ECO_STAMPS)/sdc.sig
+	mkdir -p $(@D)
+	patch --fuzz=0 --quiet -o - $(TOP_SDC) eco/$(TOP)/$(TOP)_sdc.patch > $@
+
+# The ECO's sessions read and write under TOP_ECO_DIR, with its constraints and the slices'
+# ECO views.
+TOP_ECO_SESSION := TOP_OUT=$(TOP_ECO_DIR) TOP_SDC=$(TOP_ECO_SDC) SLICE_LIB_SS=$(SLICE_ECO_VIEWS)/$(SLICE)_SS.lib \
+	SLICE_LIB_FF=$(SLICE_ECO_VIEWS)/$(SLICE)_FF.lib
+
+# ECO database
+$(TOP_ECO_STAMPS)/6_final.sig: $(TOP_DIR)/6_final.odb $(TOP_ECO_SDC) $(TOP_ECO_SLICE_LIBS) FORCE
+	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_metadata.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_SCRIPTS)/clean_route.tcl \
+		tools/hooks/top_route_options.tcl $(TOP_ECO_SDC) $(TOP_STAMPS)/6_final.sig $(TOP_ECO_STAMPS)/sdc.sig \
+		$(TOP_ECO_SLICE_LIBS) --env PLATFORM TECH_LEF CELL_LEFS LAYOUT_LIBS_SS LAYOUT_LIBS_FF SLICE_LEF \
+		TOP_SPINE_REPEATER TOP_MD_STAGE_CHANNELS TOP_FILL_CELLS
+
+$(TOP_ECO_DIR)/6_final.odb: $(TOP_ECO_STAMPS)/6_final.sig
+	mkdir -p $(@D)
+	$(TOP_ECO_SESSION) TOP_ECO_START=$(TOP_DIR)/6_final.odb \
+		$(call layout,$(TOP_SCRIPTS)/eco_metadata.tcl,$(TOP_ECO_DIR)/6_final.log)
+
+$(TOP_ECO_DIR)/6_final.def $(TOP_ECO_DIR)/6_final.v $(TOP_ECO_DIR)/6_final.spef: $(TOP_ECO_DIR)/6_final.odb
+	@test -f $@
+
+# Setup and hold, each corner in a session of its own
+.PRECIOUS: $(TOP_ECO_STAMPS)/check_%.sig
+$(TOP_ECO_STAMPS)/check_%.sig: $(TOP_ECO_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_check.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_ECO_STAMPS)/6_final.sig \
+		--set corner=$*
+
+$(TOP_ECO_DIR)/reports/eco_timing_%.txt: $(TOP_ECO_STAMPS)/check_%.sig
+	$(TOP_ECO_SESSION) TOP_CORNER=$* $(call layout,$(TOP_SCRIPTS)/eco_check.tcl,$(TOP_ECO_DIR)/eco_check_$*.log)
+
+$(TOP_ECO_DIR)/reports/eco_summary.txt: $(TOP_ECO_DIR)/6_final.odb $(TOP_ECO_DIR)/reports/eco_timing_SS.txt \
+	$(TOP_ECO_DIR)/reports/eco_timing_FF.txt
+	cat $(TOP_ECO_DIR)/reports/eco_counts.txt $(filter %.txt,$^) > $@
+
+.PHONY: top-eco
+top-eco: $(TOP_ECO_DIR)/6_final.def $(TOP_ECO_DIR)/reports/eco_summary.txt
+	cat $(TOP_ECO_DIR)/reports/eco_summary.txt
+
+# GDS, with the slices' ECO GDS
+$(TOP_ECO_STAMPS)/gds.sig: $(TOP_ECO_DIR)/6_final.odb $(SLICE_ECO_DIR)/6_final.gds FORCE
+	@$(STAMP) $@ --files $(SLICE_SCRIPTS)/merge_gds.py $(TOP_ECO_STAMPS)/6_final.sig $(SLICE_ECO_DIR)/6_final.gds \
+		--set "cells=$(TOP_CELL_GDS)" "tech=$(TOP_LAYER_TECH)" "lefs=$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)"
+
+$(TOP_ECO_DIR)/6_final.gds: $(TOP_ECO_STAMPS)/gds.sig
+	klayout -zz -rd def_file=$(TOP_ECO_DIR)/6_final.def -rd out=$@ -rd tech=$(TOP_LAYER_TECH) \
+		-rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SLICE_LEF)" -rd gds="$(TOP_CELL_GDS)" \
+		-rd blocks="int_slice=$(SLICE_ECO_DIR)/6_final.gds" -rd empty='fakeregfile_.*' \
+		-r $(SLICE_SCRIPTS)/merge_gds.py 2>&1 | tee $(TOP_ECO_DIR)/6_final_gds.log
+
+.PHONY: top-eco-gds
+top-eco-gds: $(TOP_ECO_DIR)/6_final.gds
+
+# The floorplan check on the ECO: metadata pins on the south edge, all else as the base
+.PHONY: top-checks-eco
+top-checks-eco: $(TOP_ECO_DIR)/6_final.def
+	$(PYTHON) flow/checks/top_floorplan.py $(TOP_ECO_DIR)/6_final.def --lef $(SLICE_LEF) --metadata-edge south \
+		--routed $(TOP_ECO_DIR)/6_final.def --channels '$(TOP_CHANNEL_UM)' --max-channel-um $(TOP_MAX_CHANNEL_UM)
+
+# sign-off of the ECO revision against the base's limits
+.PHONY: signoff-top-eco
+signoff-top-eco: top-eco top-eco-gds top-checks-eco signoff-slice-eco
+	$(PYTHON) flow/top/power_sources.py --check $(TOP_DIR)/power_sources.toml signoff/$(TOP)_eco.toml
+	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff/$(TOP)_eco -j $(CI_CORES)
