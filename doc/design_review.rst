@@ -6,7 +6,10 @@ reviewers who had no part in it and worked concrete cases through it. A second
 review of the plan followed. Each row gives the failing case, its severity, the
 fix now in the specification and the test or run that covers it. Status says
 whether that test or run has been done and what it showed, and names the run
-record where there is one.
+record where there is one. The metadata spine was changed after the first
+layouts so that every channel meets 12 um (D7), and the changed plan was
+reviewed again in the same way, against the requirements alone. Rows V1 to V6
+are that review's findings.
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +53,7 @@ record where there is one.
        channels there), stages of links 4 to 7 in channel 3 reached over M7.
      - Global route of the base and ECO tops with slice abstracts, pins and
        stages placed: no overflow, M7 use at the densest cut recorded.
-     - Base: global route without overflow, routed to 0 router violations (runs t08 to t16, finding D3); M7 use at the densest cut in the base and ECO trial as recorded in run t16. ECO revision not yet built
+     - Base: global route without overflow, routed to 0 router violations (runs t08 to t16, finding D3). The stages were later spread one or two to a channel for the 12 um channels (D7), two links still to a mouth, and the base routes with no overflow (run t46), its densest M7 cut at 21% of the tracks. ECO revision not yet built
    * - R4
      - Serious
      - A clock trunk from the mid-west pin puts far slices about 155 ps after
@@ -182,8 +185,9 @@ record where there is one.
        stages in bands of rows across channel 3, rows and straps kept off
        the slices' edges and pins (specification, Floorplan and Power).
      - Global and detailed route of the base with no overflow or violation.
-     - Passed for the base: no overflow, 0 router violations (run t16). The
-       die grew to 209.952 x 916.920 um. ECO revision not yet routed
+     - Passed for the base: no overflow, 0 router violations (run t16), with
+       the die at 209.952 x 916.920 um. The wide channels were given up for
+       the spread stages of D7 (die 209.952 x 857.208 um, run t46)
    * - D4
      - Moderate
      - Found by the four-state reset check. The packet-out flags
@@ -224,4 +228,90 @@ record where there is one.
      - Setup of the routed top at SS.
      - Passed: +38.3 ps at SS and +8.2 ps of hold at FF in the top's
        sign-off (run t38)
+   * - D7
+     - Serious
+     - Found at layout. The channels of the first layouts (2 to 5 at 24 um,
+       7 at 28 um) break the 12 um limit. At 12 um, channel 3 held 58% of its
+       area in cells with five metadata stages, and global route overflowed
+       by 11,891 (run t37).
+     - Each link's stage in its own slice's channel, link 7's in channel 6,
+       since the north channel holds the global units. The AXI4-Lite pins take
+       the west part of the north edge and the time-of-day pins the east part.
+       The units of the mouth channels keep 30 um clear east of the strip for
+       the md port buffers. The die ends 12 um above slice 7 (specification,
+       Floorplan and Metadata spine).
+     - Global and detailed route of the base at 12 um, the floorplan check,
+       and the top's sign-off.
+     - Passed: routed with no overflow and 0 router violations, the
+       floorplan check passes with every channel at most 12.000 um, and the
+       top's whole sign-off passes (run t47, record ``t39_spread_stages``)
+   * - V1
+     - Serious
+     - The plan's ECO count (1,900 repeaters and 1,552 moved buffers, 7%)
+       and its section on sizes (a base of at most 22,840 instances and an
+       allowance of 2,740) cannot both hold. Against 22,840 instances, 3,452
+       is 15.1%.
+     - The section on sizes is restated from the routed top. The 24,000 of
+       the top's limit is the planned size of its synthesized logic (S4), and
+       the ECO's 12% is taken of the routed base's instances.
+     - The ECO's count of added, resized and moved instances against 12% of
+       the routed base.
+     - Specification restated; the top's ECO is not yet built
+   * - V2
+     - Serious
+     - The ECO's run to channel 6 (745 um) was put at 280 ps with repeaters
+       every 250 um. Repeaters stand only in channels, and a 212 um step costs
+       at least 86 ps, so the run takes at least 296 ps before the register's
+       setup, its input logic and sign-off's slower extraction, against 465 ps.
+     - The estimate is restated with a repeater in every second channel
+       (about 320 ps). The premise that md valid drives the stages' bank
+       enables no longer holds (D5).
+     - The ECO's setup at SS in its sign-off, links 6 and 7 first.
+     - Open until the top's ECO is built
+   * - V3
+     - Moderate
+     - With repeaters only in channels, the ECO needs 0, 0, 1, 1, 2, 2, 3 and
+       3 repeaters a bit on links 0 to 7, 2,328 in all, not 1,900.
+     - Count restated: 3,880 instances with the moved port buffers.
+     - The ECO's report of repeaters per link.
+     - Open until the top's ECO is built
+   * - V4
+     - Moderate
+     - In the ECO every run goes straight north from the south edge, but the
+       stages' registers of different links share an x span, so up to about
+       1,000 runs must jog along their stage's channel on M4 or M6 to a free
+       M7 column.
+     - None in the base. The ECO's pins take the free slot nearest their
+       registers, and its global route shows whether the jogs fit.
+     - Global route of the ECO with no overflow.
+     - Open until the top's ECO is built
+   * - V5
+     - Minor
+     - On the row grid the north channel came out wider than 12 um (12.04 um
+       from slice 7 to the die's edge in run t41).
+     - The die ends 12 um above slice 7, with the core's rows unchanged, and
+       the floorplan check holds every channel to 12 um within a thousandth
+       of a micron.
+     - The floorplan check, seen to fail on run t41's 12.042 um.
+     - Passed: 12.000 um in run t46
+   * - V6
+     - Minor
+     - Stale statements: the stages' channels in the unit table, the links
+       reaching their stages from three slices away, 364 tracks in a channel,
+       and the slice's md budget over 350 um of M7.
+     - Corrected in the specification.
+     - None needed.
+     - Corrected
+   * - D8
+     - Serious
+     - Found at the ECO's route (run e06). The stacks of the top's grid onto
+       each slice's M6 pins land on M7 pads 1.0 um wide every 2 um, which
+       cover 92.0 of the 185.8 um over a slice. Only about 1,450 M7 tracks
+       over a slice are free for a run across it, and the ECO brings 1,432
+       md runs over slice 0. Detailed route leaves 4 M7 shorts.
+     - Open. Narrower pads on the slice stacks, stacks on every other strap
+       over the slices, or some runs in the strips on M3 and M5. Each changes
+       the base's grid and needs its sign-off again.
+     - The ECO's detailed route with no violation, then its sign-off.
+     - Open (run record ``eco_revision``)
 

@@ -36,6 +36,15 @@ is committed.
        ``int_slice_TT.lib``, ``int_slice_FF.lib``
      - not built
 
+The ECO revision's views stand in the ``eco`` folder under each level's build
+folder (``build/int_slice/eco/``, ``build/arouca_int/eco/``), with the
+constraints as patched copies (``int_slice.sdc``, ``arouca_int.sdc``). Each
+level's ECO stage reports the instances that it added, resized, moved and
+removed (``reports/eco_counts.txt`` or ``eco_summary.txt``), and sign-off's
+frozen check compares the ECO's clock tree, logic, ports, pins and outline
+with the base. The slice's ECO views are built and signed off. The top's are
+not yet: its route leaves 4 shorts (specification, Metadata spine).
+
 Neighbours
 ----------
 

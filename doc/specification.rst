@@ -81,7 +81,7 @@ result onto ``pkt_out{n}`` at 16-byte segments.
      - Channels 5 and 2
      - Timestamp pipeline with the same latency to every slice
    * - ``md_stage`` (per link)
-     - Channels 0 to 3
+     - Channel n, link 7's in channel 6
      - Two-entry register stage of the metadata link
    * - Reset synchronizers
      - North channel
@@ -184,8 +184,8 @@ lengths. There each slice pin that lies early gets one clock buffer, of the
 size whose trial delay (about 21 to 43 ps at SS and 11 to 20 ps at FF) brings
 the eight pins nearest together at both corners, which leaves them within
 10 ps. A pin more than about 48 ps early first gets 28 ps buffers in series.
-The inputs of links 4 to 7 reach their stages from up to three slices away,
-while the stages' outputs to the slices have over 150 ps to spare. Where a
+A link's inputs reach its stage from up to two slices away, while the stage's
+outputs to its slice cross at most one slice and have far more to spare. Where a
 leaf net of a stage's data registers has inputs within the repair margin,
 those registers get a clock buffer of their own, of the size that leaves the
 most slack on both sides, which moves that time to the input side.
@@ -292,10 +292,11 @@ and M7.
    * - Layers
      - M1 to M7, with M7 only (vertical) over the slices, M8 and M9 power
 
-With the measured slice the die is 209.952 x 916.920 um (4.37 to 1), with
+With the measured slice the die is 209.952 x 857.250 um (4.08 to 1), with
 strips of 12.1 and 12.0 um. Over a slice the top then has 185.8 / 0.064 =
-2,904 M7 tracks. The channels are wider than planned, after the congestion
-map of the first global routes (runs t05 and t06):
+2,904 M7 tracks. The channels between the slices are 11.88 um wide (44 rows),
+channel S is 10.4 um and the north channel 11.8 um from slice 7 to the die's
+edge:
 
 .. list-table::
    :header-rows: 1
@@ -303,24 +304,32 @@ map of the first global routes (runs t05 and t06):
    * - Channel
      - Width
      - Holds
-   * - S, 0, 1, 6
-     - 10 um
-     - the units of ports 0, 1 and 6
+   * - S
+     - 10.4 um
+     - rows and straps only
+   * - 0, 1, 3, 4
+     - 11.88 um
+     - port n's units and link n's metadata stage
    * - 2
-     - 24 um
-     - port 2, the mouth of links 0 and 1
-   * - 3
-     - 24 um
-     - port 3 and five metadata stages, the mouth of links 2 and 3
-   * - 4, 5
-     - 24 um
-     - ports 4 and 5, the mouths of links 4 to 7
+     - 11.88 um
+     - port 2's units, link 2's stage and the spine's south registers
+   * - 5
+     - 11.88 um
+     - port 5's units, link 5's stage and the spine's north registers
+   * - 6
+     - 11.88 um
+     - port 6's units and the stages of links 6 and 7
    * - 7
-     - 28 um
-     - port 7 and the global units under the north pins
+     - 11.8 um
+     - port 7's units and the global units under the north pins
 
-Horizontal top routing runs only in the channels, on M4 and M6 (208 + 156 =
-364 tracks in 10 um) plus short M2. Over a slice the top has M7 only. The
+The first layouts had channels 2 to 5 at 24 um and channel 7 at 28 um, with
+the stages of links 4 to 7 in channel 3. At 12 um that channel held 58% of
+its area in cells and global route overflowed by 11,891 (run t37), so the
+stages were spread out, one or two to a channel (run t41).
+
+Horizontal top routing runs only in the channels, on M4 and M6 (247 + 185 =
+432 tracks in a 12 um channel) plus short M2. Over a slice the top has M7 only. The
 rows stop four sites short of the slices' sides, since rails that end on a
 slice's edge touch its obstruction.
 
@@ -329,33 +338,38 @@ Metadata spine
 
 A link is 194 wires. No channel mouth takes more than two links: the md pins
 of links 0 and 1 sit at channel 2, links 2 and 3 at channel 3, links 4 and 5
-at channel 4, and links 6 and 7 at channel 5. The stages of links 0 to 2 sit
-in channel n next to slice n's north pins, and those of links 3 to 7 in
-channel 3, from where their outputs climb M7 to slices 4 to 7. Port 3's stage
-takes the lower rows of channel 3 across the slices' width. The stages of
-links 4 to 7 share the upper rows in four bands side by side, link 7
-westmost, so that each link's runs climb over the slices in a column of their
-own. The slices' md pins lie within x 40 to 110 um of their north edge, and
-with every stage under them the eight links' runs over slice 4 shared that
-column and were routed round through the strips.
+at channel 4, and links 6 and 7 at channel 5. Each link's stage sits in its
+own slice's channel, over the slice's md pins, so its outputs reach the slice
+without crossing another one. Link 7 is the exception. The north channel
+holds the global units, and with link 7's stage there as well it overflowed
+at 12 um (run t39), so that stage sits in channel 6 and its outputs cross
+slice 7 on M7 (94 um). Link 0's inputs cross two slices from the mouth to
+the stage (about 212 um), those of links 1, 2, 5, 6 and 7 one slice, and
+those of links 3 and 4 none. The densest M7 cut over a
+slice carries about 600 of 2,904 tracks (21%, over slice 6), where the stages
+of links 4 to 7 in channel 3 needed about 1,550.
+
+The AXI4-Lite pins take the west 45% of the north edge and the time-of-day
+pins the east 45%. Left to the pin placer they gathered at x 60 to 110 um,
+and the wiring between them and their units, spread along the north channel,
+overflowed it there (runs t39 and t41).
 
 Each link's port buffers stand at its pins, just east of the west strip. Every
 bit gets a repeater where it turns from the mouth's channel onto M7, straight
 over the cells that it serves in its stage, and one in each channel that it
-crosses on the way down. A turn more than 80 um along the mouth's channel gets
-another repeater halfway. The runs from the stages of links 5 to 7 to their
-slice pins get a repeater in each channel that they cross, in the stage's
-band, and the ready and link outputs start with a repeater beside the stage.
+crosses on the way. A turn more than 80 um along the mouth's channel gets
+another repeater halfway, and the ready and link outputs start with a
+repeater beside the stage.
 The timestamp and configuration runs from the spine's registers to
 slices 7 and 0 get a repeater under the pins of slices 6 and 1, and the run
 from the north channel to the spine's south registers gets one in the north
-channel and in each of channels 6 to 3, spread over the bands of links 4 and
-5. Each kind of run has its own row of repeaters in a channel. Runs over a
-slice can only be buffered in the channels, so these repeaters (BUFx16f, 4,182
-of them in run t32) are placed by the flow and the wires between them are
-kept from repair, which otherwise split each run with small buffers. A run
-that the router had to lead round a crowded band, and that then breaks the
-slew limit, is released to repair on the routed top.
+channel and in each of channels 6 to 3, spread over x 112 to 187 um, east of
+the metadata runs. Each kind of run has its own row of repeaters in a channel.
+Runs over a slice can only be buffered in the channels, so these repeaters
+(BUFx16f) are placed by the flow and the wires between them are kept from
+repair, which otherwise split each run with small buffers. A run that the
+router had to lead round a crowded row, and that then breaks the slew limit,
+is released to repair on the routed top.
 
 The routed top is repaired on its extracted wires with 30 ps of setup margin,
 because sign-off's extraction reads the long runs 18 to 28 ps slower than the
@@ -369,12 +383,35 @@ enable comes from the md pins and from the slice's ready several hundred
 microns away, and the tree puts a gate ahead of its registers (about 170 ps
 in the first trees), which that path cannot spare.
 
-In the ECO revision the md pins move to the south edge. The runs go straight
-north on M7 to the same stages (at most about 360 um), the port buffers move
-with the pins, and no flop moves. The densest cut carries about 1,550 md bits
-plus the timestamp and the register bus: over slice 4 in the base and over
-slice 0 in the ECO. That is about 69% of the M7 tracks over a slice, and 43%
-with the strips' vertical tracks.
+In the ECO revision the md pins move to the south edge, the port buffers move
+with them into channel S, and no flop moves. The runs go straight north on M7
+to the same stages, so the northern links run most of the block's length:
+about 745 um to the stages of links 6 and 7 in channel 6, against about 110 um
+to link 0's. Repeaters can stand only in channels, 106 um apart. On the routed
+base a BUFx16f step of 106 um of M7 costs about 62 ps at SS, mostly the cell's
+own delay, and a step of two channel pitches (212 um) at least 86 ps, since
+the wire's own delay grows with the square of its length. With a repeater in
+every odd channel south of the stage, the run to channel 6 takes about 320 ps
+(three steps of 212 um and one of 106 um) of the 465 ps that the 45% budget,
+the uncertainty and 5% OCV leave, before the stage's input logic, the
+register's setup and sign-off's slower extraction of long runs. The md valid
+pins no longer feed the stages' bank enables, so each input bit has a single
+register load. Links 0 to 7 take 0, 0, 1, 1, 2, 2, 3 and 3 repeaters a bit.
+The reserved md data bits 15 to 0 are read by nothing and have no buffer, so
+1,432 port buffers move and about 2,150 repeaters are added, some 3,600
+instances against the 12% allowed (about 4,700 of the top's 39,000). The
+base's turn and crossing repeaters of the md runs are taken out. The densest
+cut in the ECO is over slice 0, where all eight links pass (1,432 runs, 49%
+of the M7 tracks). The grid's stacks onto the slices land on M7 pads that
+cover half of each slice's width, so those runs take nearly every free track
+there, and the ECO's route does not close yet (design review, D8).
+
+The pins keep the west-to-east order of the registers that they feed but are
+spread over the whole south edge, so that the runs share the M7 tracks over
+the slices evenly. Each run then jogs to its register along the stage's
+channel. With the pins placed nearest their registers instead, the runs of
+six links crowded x 60 to 140 um over slice 1 and detailed route left 1,875
+M7 shorts there.
 
 Power
 -----
@@ -469,7 +506,7 @@ gate, within 2% of the slice's instances.
      - Top's 40% plus its 80 ps share
    * - ``md_data``, ``md_valid``, ``md_ready``
      - 450 ps
-     - From the ``md_stage`` over up to 350 um of M7
+     - From the ``md_stage``, at most across one slice (94 um of M7)
    * - ``ts_ns``
      - 400 ps
      - From a ``ts_spine`` stage in channel 5 or 2
@@ -489,26 +526,19 @@ Sizes and the ECO allowance
      - 26,000 estimated, about 32,600 at the first synthesis with
        ``RECORD_WORDS`` = 9 (the slice's limit allows 52,000)
    * - Top's own logic
-     - 12,000 cells
-   * - Top instances, base
-     - below 22,800 (limit 24,000)
+     - 12,000 cells estimated, 15,452 synthesized (the top's limit plans 24,000)
    * - ECO, slice
      - at most 2% of its instances added, resized or moved
    * - ECO, top
      - at most 12% of its instances
 
-The top's instances are its own logic (12,000), the packet and metadata port
-buffers (about 10,100) and the clock tree, hold buffers and repeaters (about
-3,000), 25,100 in all, which is over the top's limit of 24,000. The ECO
-revision has the same limit and adds up to 1,160 repeaters, so the base may
-hold at most 22,840 instances. Its 12% allowance is then 2,740, while the
-metadata change alone touches 1,570 moved port buffers and adds up to 1,160
-repeaters, 2,730 in all. That leaves about ten instances for the timing, slew
-and hold repairs and the 50% packet delays, and cutting port buffers makes it
-worse: at 20,000 instances the allowance is 2,400. We therefore keep the base
-below 22,800 instances, place the metadata buffers in channels that the routes
-of both revisions pass, so that the ECO leaves them in place and only adds
-repeaters, and track the top's instance count from the first placement.
+The top's limit plans 24,000 cells of synthesized logic, against which the
+top synthesizes to 15,452. The placed top holds more: the 10,022 packet and
+metadata port buffers, the spine's repeaters, the clock tree and the hold and
+repair buffers, 39,232 cells in the final netlist of run t46 (taps and fill
+aside). The ECO's 12% is taken of those, about 4,700, and the metadata change
+needs about 3,600 of them (see Metadata spine). The slice's ECO may touch 2%
+of its 42,672 instances, 853.
 
 ``RECORD_WORDS`` sets the record's longest length and moves the slice's size
 the most. It started at 12, which serves every combination of the nine

@@ -541,3 +541,124 @@ commit that holds it.
      - 0
      - 6,642 (sign-off)
      - :doc:`t33_routed_parasitics`
+   * - t39
+     - arouca_int
+     - not committed
+     - Stage n in channel n, every channel 12 um; stopped at global route
+     - -38.3
+     - -191.9
+     - +7.9 (FF)
+     - 396
+     - -
+     - -
+     - :doc:`t39_spread_stages`
+   * - t40
+     - arouca_int
+     - not committed
+     - North pins split AXI4-Lite west, time of day east; stopped at global route
+     - -148.4
+     - -3,396.0
+     - +6.4 (FF)
+     - 13
+     - -
+     - -
+     - :doc:`t39_spread_stages`
+   * - t41
+     - arouca_int
+     - not committed
+     - Link 7's stage in channel 6; routed, north band 12.042 um
+     - +35.7
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t39_spread_stages`
+   * - t42
+     - arouca_int
+     - not committed
+     - Fanout limit 64 on the whole design; detailed route left 83
+     - -180.4
+     - -
+     - -16.5 (FF)
+     - 0
+     - 83
+     - -
+     - :doc:`t39_spread_stages`
+   * - t43
+     - arouca_int
+     - not committed
+     - scan_en nets split alone; detailed route left 41 at channel 2's west end
+     - -161.8
+     - -
+     - +8.6 (FF)
+     - 0
+     - 41
+     - -
+     - :doc:`t39_spread_stages`
+   * - t44
+     - arouca_int
+     - not committed
+     - Links 0 to 2 turned at the west end; stopped in detailed route
+     - -220.0
+     - -
+     - +8.4 (FF)
+     - 2
+     - -
+     - -
+     - :doc:`t39_spread_stages`
+   * - t45a
+     - arouca_int
+     - not committed
+     - Die ends 12 um above slice 7; detailed route left 9
+     - -35.3
+     - -
+     - +5.7 (FF)
+     - 0
+     - 9
+     - -
+     - :doc:`t39_spread_stages`
+   * - t46
+     - arouca_int
+     - ecac494
+     - Mouth channels' units 30 um east of the strip; routed, final
+     - +55.6
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t39_spread_stages`
+   * - t47
+     - arouca_int
+     - 704a701
+     - Split scan_en nets renamed, same layout as t46; whole sign-off: SIGNOFF PASS (setup +45.0 ps at SS, hold +9.8 ps at FF)
+     - +55.6
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0
+     - 5,985 (sign-off)
+     - :doc:`t39_spread_stages`
+   * - se01
+     - int_slice_eco
+     - 97bf7ea
+     - Slice ECO: 72 SLVT swaps, 3 resized; whole sign-off: SIGNOFF PASS
+     - +16.5 (sign-off)
+     - 0
+     - +8.7 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`eco_revision`
+   * - e01 to e06
+     - arouca_int_eco
+     - not committed
+     - Top ECO on t46/t47: md pins south, routed; 4 to 1,875 M7 shorts left
+     - -
+     - -
+     - -
+     - -
+     - 4 (best)
+     - -
+     - :doc:`eco_revision`

@@ -1,19 +1,19 @@
 name,figure,value
 arouca_int,bench_head_latency_cycles,8
 arouca_int,bench_line_gbps,418.5
-arouca_int,cell_area_um2,6642.21
-arouca_int,core_area_um2,192000
-arouca_int,die_area_um2,192509
+arouca_int,cell_area_um2,5984.64
+arouca_int,core_area_um2,179498
+arouca_int,die_area_um2,179973
 arouca_int,excepted_endpoints,429
 arouca_int,exceptions,8
-arouca_int,hold_slack_ns,0.008203
+arouca_int,hold_slack_ns,0.0098
 arouca_int,max_delays_ns,11.341
 arouca_int,period_ns,0.941
-arouca_int,power_mw,646.503
-arouca_int,setup_slack_ns,0.038327
+arouca_int,power_mw,645.773
+arouca_int,setup_slack_ns,0.045044
 arouca_int,synth_cells,15452
 arouca_int,timed_endpoints,43099
-arouca_int,wire_length_um,1.24767e+06
+arouca_int,wire_length_um,959756
 int_slice,bench_head_latency_cycles,8
 int_slice,bench_line_gbps,418.5
 int_slice,cell_area_um2,6634.03

@@ -1,0 +1,116 @@
+se01 and e01 to e06: the ECO revision
+=====================================
+
+The ECO revision takes two neighbour changes on the routed base: packet
+ports at 50% of the period (471 ps outside), and the metadata pins on the
+south edge. Each level's change is a script on its routed database, with its
+constraint change as a patch in ``eco/`` applied to a copy.
+
+Slice (run se01)
+----------------
+
+At 50% the slice sees 551 ps outside on its packet ports instead of 456 ps.
+On the base slice two groups then failed at SS: the output stage's paths to
+the ``pkt_out`` pins (-10.0 ps) and ``pkt_out_ready`` to the output stage's
+clock gate enable (-32.4 ps). The ECO stage swaps the cells of packet paths
+under +20 ps to SLVT in place (72 cells) and resizes three (a port buffer
+from BUFx2 to BUFx6f, an AND3 and an OR2). No register, clock gate or tree
+cell is touched. A first version also let repair buffer, which added 68
+buffers and resized 56 cells for 6 ps on one gate's estimate, so buffering
+and down-sizing were switched off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path (SS, the flow's extraction)
+     - Base at 456 ps
+     - Base at 551 ps
+     - ECO at 551 ps
+   * - ``pkt_out_*`` outputs
+     - +85.0 ps
+     - -10.0 ps
+     - +20.6 ps
+   * - ``pkt_out_ready`` to the clock gate enable
+     - +62.6 ps
+     - -32.4 ps
+     - +18.8 ps
+
+75 of 42,672 instances changed (853 allowed). Sign-off of ``int_slice_eco``
+on the ECO database (commit 97bf7ea)::
+
+    SIGNOFF PASS int_slice_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its frozen check found no change in ports, logic, clock tree, pins, pin order
+or outline (75 cells resized, 3 moved, none added or removed), setup was
++16.5 ps at SS and hold +8.7 ps at FF.
+
+Top (runs e01 to e06)
+---------------------
+
+The top's ECO stage (``flow/top/eco_metadata.tcl``) works on the routed base
+of run t46 or t47. It takes out the base's 1,824 turn and crossing repeaters
+of the md runs, moves the md pins to M5 slots on the south edge and the
+1,432 md port buffers into channel S under them, and adds a BUFx16f repeater
+in each odd channel south of each stage (2,148). All other cells stay locked.
+The changed nets are routed again incrementally.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Pins
+     - Router violations left
+   * - e01 to e02
+     - script faults (nets kept from repair, firm port buffers, unbuffered
+       reserved bits)
+     - not routed
+   * - e03 (t46)
+     - nearest the registers that they feed
+     - 1,875 M7 shorts over slice 1, x 60 to 140 um
+   * - e04 (t46)
+     - in the registers' order, spread over the whole edge
+     - 4
+   * - e05 (t47)
+     - as e04, with the columns of the timestamp runs left free
+     - 1,301
+   * - e06 (t47)
+     - as e04
+     - 4
+
+The counts of run e06 against the base's 39,232 instances::
+
+    cells_added 2148
+    cells_resized 0
+    cells_moved 1432
+    cells_removed 1824
+    touched 3580
+    allowed 4707
+    route_violations 4
+
+The four violations are M7 shorts between two runs on one track over a whole
+slice (two pairs of port buffer outputs over slice 0, one over slice 1, two
+repeater outputs of link 6 over slice 3). Rerouting them with six other seeds
+left the same four, and rerouting every net within 2 um as well moved them
+elsewhere (6 left). Global route showed overflow only in one M7 column over
+slice 1 (53, at x 86 um, where the base's timestamp runs climb), and leaving
+those columns free made detailed route much worse (e05).
+
+The cause is in the base's grid. The stacks from the M9 straps onto each
+slice's M6 supply pins land on M7 pads as wide as the straps (1.0 um, every
+2 um), and on the routed base of t47 those pads cover 92.0 of the 185.8 um
+over slice 0. A run can only cross a slice on M7 where no pad stands, so
+about 1,450 of the 2,904 M7 tracks are free for it, while the ECO brings
+1,432 runs over slice 0 next to the base's own. The plan's figure for that
+cut (53% of the tracks) took every track as free. The base's densest cut
+(620 runs) fits easily, which is why it never showed.
+
+Not done
+--------
+
+The top ECO is not closed: with shorts, extraction refuses the layout, so its
+timing, GDS and sign-off (``signoff/arouca_int_eco.toml``) have not run. The
+md runs' timing at 50% and 45% is therefore not measured, and the design
+review's V2 to V4 stay open with D8. The ways out are in the base: narrower
+M7 pads on the slice stacks, or stacks on every other strap over the slices
+(at a cost in drop, now 2.12% of the top's 2.5%), or runs in the strips on
+M3 and M5. Each changes the base's layout and needs its sign-off again.
