@@ -304,14 +304,11 @@ are that review's findings.
      - Corrected
    * - D8
      - Serious
-     - Found at the ECO's route (run e06). The stacks of the top's grid onto
-       each slice's M6 pins land on M7 pads 1.0 um wide every 2 um, which
-       cover 92.0 of the 185.8 um over a slice. Only about 1,450 M7 tracks
-       over a slice are free for a run across it, and the ECO brings 1,432
-       md runs over slice 0. Detailed route leaves 4 M7 shorts.
-     - Open. Narrower pads on the slice stacks, stacks on every other strap
-       over the slices, or some runs in the strips on M3 and M5. Each changes
-       the base's grid and needs its sign-off again.
+     - Found at the ECO's route (run e06). Detailed route leaves 4 M7 shorts,
+       each two md runs on one track over a whole slice, which no seed
+       clears. Global route shows overflow only in one column over slice 1.
+       The M7 pads of the grid's stacks onto the slices (130 nm every 2 um,
+       6% of a slice's width) take some tracks but do not explain it.
+     - Open; the cause is not found.
      - The ECO's detailed route with no violation, then its sign-off.
      - Open (run record ``eco_revision``)
-

@@ -292,10 +292,10 @@ and M7.
    * - Layers
      - M1 to M7, with M7 only (vertical) over the slices, M8 and M9 power
 
-With the measured slice the die is 209.952 x 857.250 um (4.08 to 1), with
+With the measured slice the die is 209.952 x 857.208 um (4.08 to 1), with
 strips of 12.1 and 12.0 um. Over a slice the top then has 185.8 / 0.064 =
 2,904 M7 tracks. The channels between the slices are 11.88 um wide (44 rows),
-channel S is 10.4 um and the north channel 11.8 um from slice 7 to the die's
+channel S is 10.4 um and the north channel 12.0 um from slice 7 to the die's
 edge:
 
 .. list-table::
@@ -320,7 +320,7 @@ edge:
      - 11.88 um
      - port 6's units and the stages of links 6 and 7
    * - 7
-     - 11.8 um
+     - 12.0 um
      - port 7's units and the global units under the north pins
 
 The first layouts had channels 2 to 5 at 24 um and channel 7 at 28 um, with
@@ -402,9 +402,7 @@ The reserved md data bits 15 to 0 are read by nothing and have no buffer, so
 instances against the 12% allowed (about 4,700 of the top's 39,000). The
 base's turn and crossing repeaters of the md runs are taken out. The densest
 cut in the ECO is over slice 0, where all eight links pass (1,432 runs, 49%
-of the M7 tracks). The grid's stacks onto the slices land on M7 pads that
-cover half of each slice's width, so those runs take nearly every free track
-there, and the ECO's route does not close yet (design review, D8).
+of the M7 tracks). The ECO's route does not close yet (design review, D8).
 
 The pins keep the west-to-east order of the registers that they feed but are
 spread over the whole south edge, so that the runs share the M7 tracks over

@@ -95,14 +95,12 @@ elsewhere (6 left). Global route showed overflow only in one M7 column over
 slice 1 (53, at x 86 um, where the base's timestamp runs climb), and leaving
 those columns free made detailed route much worse (e05).
 
-The cause is in the base's grid. The stacks from the M9 straps onto each
-slice's M6 supply pins land on M7 pads as wide as the straps (1.0 um, every
-2 um), and on the routed base of t47 those pads cover 92.0 of the 185.8 um
-over slice 0. A run can only cross a slice on M7 where no pad stands, so
-about 1,450 of the 2,904 M7 tracks are free for it, while the ECO brings
-1,432 runs over slice 0 next to the base's own. The plan's figure for that
-cut (53% of the tracks) took every track as free. The base's densest cut
-(620 runs) fits easily, which is why it never showed.
+The cause is not found. The grid's stacks from the M9 straps onto each
+slice's M6 supply pins land on M7 pads of 130 nm every 2 um (12.0 of the
+185.8 um over slice 0 on the base of t47), which take about a tenth of the
+M7 tracks from runs that cross a slice, so some 2,600 remain for the 1,432
+ECO runs and the base's own over slice 0. That leaves room, and global route
+agrees, apart from the one column over slice 1.
 
 Not done
 --------
@@ -110,7 +108,6 @@ Not done
 The top ECO is not closed: with shorts, extraction refuses the layout, so its
 timing, GDS and sign-off (``signoff/arouca_int_eco.toml``) have not run. The
 md runs' timing at 50% and 45% is therefore not measured, and the design
-review's V2 to V4 stay open with D8. The ways out are in the base: narrower
-M7 pads on the slice stacks, or stacks on every other strap over the slices
-(at a cost in drop, now 2.12% of the top's 2.5%), or runs in the strips on
-M3 and M5. Each changes the base's layout and needs its sign-off again.
+review's V2 to V4 stay open with D8. Still to try: routing the four pairs'
+runs apart by moving one port buffer or repeater of each a few tracks, and
+letting the runs nearest the die's sides climb in the strips on M3 and M5.
