@@ -267,6 +267,62 @@ set last_report $out_dir/reports/eco_drc.rpt
 for {set round 1} {$round <= 6} {incr round} {
     if {[file exists $out_dir/reports/eco_drc_$round.rpt]} { set last_report $out_dir/reports/eco_drc_$round.rpt }
 }
+
+# Shorts between two runs on one track across a whole slice came back with every seed
+# (ECO runs e04 and e06). The driver of the second run of each such pair, a moved port
+# buffer or a new repeater, steps 1 um east, and both runs route again.
+proc shorted_pairs {report} {
+    set pairs {}
+    set channel [open $report]
+    foreach line [split [read $channel] "\n"] {
+        if {![regexp {^\s*srcs:} $line]} continue
+        set nets [lmap {all net} [regexp -all -inline {net:(\S+)} $line] { set net }]
+        if {[llength $nets] == 2 && "VDD" ni $nets && "VSS" ni $nets} { lappend pairs $nets }
+    }
+    close $channel
+    return [lsort -unique $pairs]
+}
+for {set step 1} {$step <= 3} {incr step} {
+    set pairs [shorted_pairs $last_report]
+    if {![llength $pairs]} break
+    set nudged {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    foreach pair $pairs {
+        set net [$block findNet [lindex $pair 1]]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || ![dict exists $placed_here [$driver getName]]} continue
+        lassign [$driver getLocation] x y
+        $driver setPlacementStatus PLACED
+        $driver setLocation [expr {$x + $dbu}] $y
+        lappend nudged $driver
+    }
+    if {![llength $nudged]} break
+    puts "nudge $step: [llength $nudged] drivers of shorted runs moved east"
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_route -start_incremental
+    foreach driver $nudged {
+        foreach term [$driver getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
+    global_route -end_incremental
+    set last_report $out_dir/reports/eco_drc_nudge_$step.rpt
+    detailed_route -output_drc $last_report -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
 set channel [open $last_report]
 set route_violations [regexp -all {violation type:} [read $channel]]
 close $channel
