@@ -1,4 +1,4 @@
-se01 and e01 to e06: the ECO revision
+se01 and e01 to e08: the ECO revision
 =====================================
 
 The ECO revision takes two neighbour changes on the routed base: packet
@@ -44,7 +44,7 @@ Its frozen check found no change in ports, logic, clock tree, pins, pin order
 or outline (75 cells resized, 3 moved, none added or removed), setup was
 +16.5 ps at SS and hold +8.7 ps at FF.
 
-Top (runs e01 to e06)
+Top (runs e01 to e08)
 ---------------------
 
 The top's ECO stage (``flow/top/eco_metadata.tcl``) works on the routed base
@@ -76,6 +76,10 @@ The changed nets are routed again incrementally.
    * - e06 (t47)
      - as e04
      - 4
+   * - e08 (t47)
+     - as e04, then the driver of one run of each shorted pair steps 1 um
+       east and both route again
+     - 0
 
 The counts of run e06 against the base's 39,232 instances::
 
@@ -102,12 +106,53 @@ M7 tracks from runs that cross a slice, so some 2,600 remain for the 1,432
 ECO runs and the base's own over slice 0. That leaves room, and global route
 agrees, apart from the one column over slice 1.
 
+Run e08 closes the route: after the six rounds, the four drivers (two port
+buffers and two repeaters) step 1 um east and their runs route again with no
+violation. Its counts are those of e06 with ``route_violations 0``.
+
+Timing of run e08, each corner in a session of its own on the flow's
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - -250.8 ps (``md7_data[151]`` to link 7's stage)
+     - -18.5 ps (``md0_data[148]``)
+   * - FF
+     - +41.6 ps
+     - -42.6 ps (``md0_data[148]``)
+
+The worst path to link 7's stage::
+
+    md7_data[151] (in)                         15.0  996.1
+    input1356/Y (BUFx16f)                      47.8 1043.9   port buffer in channel S
+    md7_north_1_30244/Y (BUFx16f)             134.2 1178.1   212 um to channel 1
+    md7_north_2_30244/Y (BUFx16f)              95.4 1273.6   to channel 3
+    md7_north_3_30244/Y (BUFx16f)              91.1 1364.7   to channel 5
+    hold43701 ... hold43702 (4 hold buffers)  156.7 1521.4   from the base
+    _24150_/Y, _24151_/Y                       69.4 1590.9
+    clock at the register 461.3, against 557.7 at the mean that the budget counts from
+
+The runs themselves take 368 ps from the pin to channel 5. The rest is the
+base's: four hold buffers that its short run from the mouth needed (157 ps),
+and the stage's registers, which the tree clocks 96 ps ahead of the mean
+clock arrival. Without the hold buffers, and with the repeaters on SLVT, the
+path would still miss by about 30 ps, and no clock may change in the ECO.
+Link 0's inputs now run only about 110 um from a pin to a register that the
+base's useful skew clocks late, so they miss hold at FF by up to 42.6 ps;
+hold buffers there fit in the 1,127 instances left.
+
 Not done
 --------
 
-The top ECO is not closed: with shorts, extraction refuses the layout, so its
-timing, GDS and sign-off (``signoff/arouca_int_eco.toml``) have not run. The
-md runs' timing at 50% and 45% is therefore not measured, and the design
-review's V2 to V4 stay open with D8. Still to try: routing the four pairs'
-runs apart by moving one port buffer or repeater of each a few tracks, and
-letting the runs nearest the die's sides climb in the strips on M3 and M5.
+The top ECO is not closed: it routes (e08) but misses setup on links 6 and 7
+and hold on link 0, so its GDS and sign-off (``signoff/arouca_int_eco.toml``)
+have not run. The design review's V2 is confirmed by measurement. Meeting
+it needs the base to keep the ECO in view: the stages of links 6 and 7 clocked
+later in the base (their base inputs and outputs have the slack), which the
+ECO then keeps, and fewer hold buffers on those runs. That changes the base's
+layout and its sign-off.

@@ -653,12 +653,23 @@ commit that holds it.
      - :doc:`eco_revision`
    * - e01 to e06
      - arouca_int_eco
-     - not committed
-     - Top ECO on t46/t47: md pins south, routed; 4 to 1,875 M7 shorts left
+     - 4cbbd73
+     - Top ECO on t46/t47: md pins south; detailed route left 4 to 1,875 M7 shorts
      - -
      - -
      - -
      - -
      - 4 (best)
+     - -
+     - :doc:`eco_revision`
+   * - e08
+     - arouca_int_eco
+     - b50053f
+     - Top ECO on t47 with the shorted runs' drivers stepped: routed, setup misses on links 6 and 7
+     - -250.8
+     - -
+     - -42.6 (FF)
+     - 53
+     - 0
      - -
      - :doc:`eco_revision`
