@@ -113,7 +113,7 @@ $(eval $(call top_stage,3_cts,cts,3_place,TOP_CLOCK_ROOT TOP_CLOCK_BUFFERS TOP_C
 # two ends missed by 1.2 ps (run t09). A margin just under 0 ends that padding.
 export TOP_GROUTE_SETUP_REPAIR := 0
 export TOP_GROUTE_HOLD_MARGIN := -1
-$(eval $(call top_stage,4_groute,groute,3_cts,TOP_SETUP_MARGIN TOP_GROUTE_HOLD_MARGIN TOP_GROUTE_SETUP_REPAIR,$(TOP_BOTH_CORNERS) TOP_GROUTE_FROM=3_cts))
+$(eval $(call top_stage,4_groute,groute,3_cts,TOP_SETUP_MARGIN TOP_GROUTE_HOLD_MARGIN TOP_GROUTE_SETUP_REPAIR,$(TOP_BOTH_CORNERS)))
 $(eval $(call top_stage,5_route,route,4_groute,,$(TOP_BOTH_CORNERS)))
 # On the routed top hold is repaired with a small margin, since a miss of 0.4 ps at FF was
 # left by the margin under 0 (run t16).

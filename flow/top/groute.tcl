@@ -1,9 +1,8 @@
 # Global route of the top, repair on its wires at SS and FF
 
 source [file dirname [info script]]/common.tcl
-# The ECO trial routes a placed top, before any tree.
-if {$::env(TOP_GROUTE_FROM) ne "3_place"} { set ::clock_tree_built 1 }
-load_stage $::env(TOP_GROUTE_FROM)
+set ::clock_tree_built 1
+load_stage 3_cts
 source $platform/setRC.tcl
 set_wire_rc -signal -layers {M4 M7}
 set_wire_rc -clock -layers {M6 M7}
