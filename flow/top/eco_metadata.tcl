@@ -54,6 +54,14 @@ set touched_nets [dict create]
 proc touch {net} { dict set ::touched_nets [$net getName] 1 }
 proc is_turn {inst} { string match {md[0-7]_turn_*} [$inst getName] }
 
+# The base's hold buffers on an md input held its short run from the mouth. Every link
+# whose ECO run needs a repeater is long enough without them: on link 7 they took 157 ps
+# (run e08).
+proc is_spare_hold {inst link} {
+    expr {[lindex $::env(TOP_MD_STAGE_CHANNELS) $link] >= 2 && [regexp {^hold\d+$} [$inst getName]]
+          && [regexp {^BUF} [[$inst getMaster] getName]]}
+}
+
 set metadata {}
 foreach term [$block getBTerms] {
     if {[regexp {^md\d_} [$term getName]]} { lappend metadata [$term getName] }
@@ -63,10 +71,14 @@ foreach name $metadata {
     set term [$block findBTerm $name]
     foreach pin [[$term getNet] getITerms] {
         set buffer [$pin getInst]
+        regexp {^md(\d)_} $name -> link
         if {[$term getIoType] eq "INPUT"} {
             set net [[$buffer findITerm Y] getNet]
             while 1 {
-                set turns [lmap load [$net getITerms] { expr {[is_turn [$load getInst]] ? [$load getInst] : [continue]} }]
+                set turns [lmap load [$net getITerms] {
+                    set inst [$load getInst]
+                    expr {[is_turn $inst] || [is_spare_hold $inst $link] ? $inst : [continue]}
+                }]
                 if {![llength $turns]} break
                 foreach turn $turns {
                     set next [[$turn findITerm Y] getNet]
@@ -107,7 +119,7 @@ foreach name $metadata {
     }
     touch [$term getNet]
 }
-puts "$removed turn repeaters taken out"
+puts "$removed turn repeaters and hold buffers taken out"
 
 # Pins on the south edge
 # The pins keep the order of the cells that their port buffers serve, from west to east,
@@ -183,7 +195,10 @@ foreach name $metadata {
 # longest that keeps the run's slew and delay in hand, so every bit gets one in each odd
 # channel south of its stage's channel: 0, 0, 1, 1, 2, 2, 3 and 3 for links 0 to 7.
 # Outputs get the same, from the stage down.
-set repeater_master [$db findMaster $::env(TOP_SPINE_REPEATER)]
+# The repeaters are the spine's cell in SLVT, since the runs to channel 6 have no slack to
+# spare (run e08).
+set repeater_master [$db findMaster [regsub {_R$} $::env(TOP_SPINE_REPEATER) _SL]]
+if {$repeater_master eq "NULL"} { error "no SLVT twin of $::env(TOP_SPINE_REPEATER)" }
 set repeaters {}
 proc add_repeater {net loads x y name} {
     global block repeater_master row_height repeaters
