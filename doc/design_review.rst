@@ -267,9 +267,11 @@ are that review's findings.
        (about 320 ps). The premise that md valid drives the stages' bank
        enables no longer holds (D5).
      - The ECO's setup at SS in its sign-off, links 6 and 7 first.
-     - Confirmed: the routed ECO misses by 250.8 ps on link 7 at SS (run
-       e08), 157 ps of it in the base's hold buffers on that run and 96 ps
-       in the stage's early clock. Open
+     - Confirmed: the routed ECO missed by 250.8 ps on link 7 at SS (run
+       e08), 157 ps of it in the base's hold buffers on that run. Without
+       them and with SLVT repeaters it misses by 108.5 ps (run e09), about
+       the 94 ps by which the base clocks the stages ahead of the mean
+       arrival. Open until the base clocks those stages later
    * - V3
      - Moderate
      - With repeaters only in channels, the ECO needs 0, 0, 1, 1, 2, 2, 3 and

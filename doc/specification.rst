@@ -404,13 +404,13 @@ base's turn and crossing repeaters of the md runs are taken out. The densest
 cut in the ECO is over slice 0, where all eight links pass (1,432 runs, 49%
 of the M7 tracks).
 
-The routed ECO (run e08) bears the estimate out for the runs, 368 ps from the
-pin to channel 5, but link 7's inputs still miss setup at SS by 250.8 ps.
-The base's hold buffers on that run (157 ps) and its stage's clock, 96 ps
-ahead of the mean arrival that the budget counts from, stay as the base
-left them, since the ECO may change no clock. The base therefore has to
-clock the stages of links 6 and 7 later, which their short base runs allow,
-and keep hold buffers off their inputs (design review, V2).
+The routed ECO bears the estimate out for the runs, 312 to 368 ps from the
+pin to channel 5, and takes the base's hold buffers off the long runs, but
+the inputs of links 4, 6 and 7 still miss setup at SS by up to 108.5 ps
+(run e09). Their stages are clocked about 95 ps ahead of the mean arrival
+that the budget counts from, and the ECO may change no clock. The base
+therefore has to clock the stages of links 4 to 7 later, which their short
+base runs allow (design review, V2).
 
 The pins keep the west-to-east order of the registers that they feed but are
 spread over the whole south edge, so that the runs share the M7 tracks over

@@ -1,4 +1,4 @@
-se01 and e01 to e08: the ECO revision
+se01 and e01 to e09: the ECO revision
 =====================================
 
 The ECO revision takes two neighbour changes on the routed base: packet
@@ -44,7 +44,7 @@ Its frozen check found no change in ports, logic, clock tree, pins, pin order
 or outline (75 cells resized, 3 moved, none added or removed), setup was
 +16.5 ps at SS and hold +8.7 ps at FF.
 
-Top (runs e01 to e08)
+Top (runs e01 to e09)
 ---------------------
 
 The top's ECO stage (``flow/top/eco_metadata.tcl``) works on the routed base
@@ -79,6 +79,10 @@ The changed nets are routed again incrementally.
    * - e08 (t47)
      - as e04, then the driver of one run of each shorted pair steps 1 um
        east and both route again
+     - 0
+   * - e09 (t47)
+     - as e08, without the base's hold buffers on the long runs, SLVT
+       repeaters
      - 0
 
 The counts of run e06 against the base's 39,232 instances::
@@ -146,12 +150,23 @@ Link 0's inputs now run only about 110 um from a pin to a register that the
 base's useful skew clocks late, so they miss hold at FF by up to 42.6 ps;
 hold buffers there fit in the 1,127 instances left.
 
+Run e09 takes out the base's hold buffers on the md inputs of every link
+whose ECO run needs a repeater (195 of them, 2,019 cells removed in all)
+and makes the new repeaters SLVT. The count of touched instances is
+unchanged (3,580), and the route closes without a step. Setup at SS comes to
+-108.5 ps (``md6_data[181]``; links 4, 6 and 7 miss by 90 to 108 ps), setup
+at FF +79.1 ps, hold -12.9 ps at SS and -33.4 ps at FF on link 0. The path to
+link 6's stage now takes 39 ps in the port buffer, 312 ps over three legs
+and 90 ps in the stage's logic and a hold buffer behind it, against a
+register clocked at 460.3 ps where the budget counts from 554.3 ps. The miss
+is about that difference.
+
 Not done
 --------
 
-The top ECO is not closed: it routes (e08) but misses setup on links 6 and 7
-and hold on link 0, so its GDS and sign-off (``signoff/arouca_int_eco.toml``)
-have not run. The design review's V2 is confirmed by measurement. Meeting
+The top ECO is not closed: it routes (e09) but misses setup on links 4, 6
+and 7 and hold on link 0, so its GDS and sign-off
+(``signoff/arouca_int_eco.toml``) have not run. The design review's V2 is confirmed by measurement. Meeting
 it needs the base to keep the ECO in view: the stages of links 6 and 7 clocked
 later in the base (their base inputs and outputs have the slack), which the
 ECO then keeps, and fewer hold buffers on those runs. That changes the base's

@@ -673,3 +673,14 @@ commit that holds it.
      - 0
      - -
      - :doc:`eco_revision`
+   * - e09
+     - arouca_int_eco
+     - 2393772
+     - Top ECO without the base's hold buffers on long md runs, SLVT repeaters: routed, setup misses on links 4, 6 and 7
+     - -108.5
+     - -
+     - -33.4 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`eco_revision`
