@@ -51,6 +51,26 @@ proc write_report {name command} {
     close $channel
 }
 
+# One repeater on a net, driving the loads given, placed on the row below y
+proc add_repeater {net loads x y name} {
+    global block repeater_master row_height repeaters
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set output [odb::dbNet_create $block ${name}_out]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $output
+    foreach load $loads {
+        set kept [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        $load disconnect
+        $load connect $output
+        [$load getInst] setDoNotTouch $kept
+    }
+    $repeater setLocation $x [expr {$y / $row_height * $row_height}]
+    $repeater setPlacementStatus PLACED
+    lappend repeaters $repeater
+    return $output
+}
+
 proc save_stage {name} {
     global out_dir
     write_db $out_dir/$name.odb

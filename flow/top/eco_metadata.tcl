@@ -200,22 +200,9 @@ foreach name $metadata {
 set repeater_master [$db findMaster [regsub {_R$} $::env(TOP_SPINE_REPEATER) _SL]]
 if {$repeater_master eq "NULL"} { error "no SLVT twin of $::env(TOP_SPINE_REPEATER)" }
 set repeaters {}
-proc add_repeater {net loads x y name} {
-    global block repeater_master row_height repeaters
-    set repeater [odb::dbInst_create $block $repeater_master $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $output
-    foreach load $loads {
-        set kept [[$load getInst] isDoNotTouch]
-        [$load getInst] setDoNotTouch 0
-        $load disconnect
-        $load connect $output
-        [$load getInst] setDoNotTouch $kept
-    }
-    $repeater setLocation $x [expr {$y / $row_height * $row_height}]
-    $repeater setPlacementStatus PLACED
-    lappend repeaters $repeater
+
+proc add_eco_repeater {net loads x y name} {
+    set output [add_repeater $net $loads $x $y $name]
     touch $net
     touch $output
     return $output
@@ -243,7 +230,7 @@ foreach name $metadata {
     }
     set index 0
     foreach channel $channels {
-        set net [add_repeater $net $loads $x $channel_middle($channel) md${link}_north_[incr index]_[$buffer getId]]
+        set net [add_eco_repeater $net $loads $x $channel_middle($channel) md${link}_north_[incr index]_[$buffer getId]]
     }
 }
 puts "[llength $moved_buffers] port buffers moved, [llength $repeaters] repeaters added"

@@ -81,25 +81,6 @@ set strip_keepout [expr {8 * $dbu}]
 set db [ord::get_db]
 set repeater_master [$db findMaster $::env(TOP_SPINE_REPEATER)]
 set repeaters {}
-proc add_repeater {net loads x y name} {
-    global block repeater_master row_height repeaters
-    set repeater [odb::dbInst_create $block $repeater_master $name]
-    set output [odb::dbNet_create $block ${name}_out]
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $output
-    foreach load $loads {
-        set kept [[$load getInst] isDoNotTouch]
-        [$load getInst] setDoNotTouch 0
-        $load disconnect
-        $load connect $output
-        [$load getInst] setDoNotTouch $kept
-    }
-    $repeater setLocation $x [expr {$y / $row_height * $row_height}]
-    $repeater setPlacementStatus PLACED
-    lappend repeaters $repeater
-    return $output
-}
-
 proc mean_x {terms} {
     set xs [lmap term $terms { lindex [[$term getInst] getLocation] 0 }]
     expr {[llength $xs] ? [tcl::mathop::+ {*}$xs] / [llength $xs] : ""}
