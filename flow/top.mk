@@ -47,12 +47,10 @@ $(TOP_STAMPS)/synth.sig: $(SLICE_STAMP) FORCE
 	@$(STAMP) $@ --files $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_STAMP) \
 		--set "libs=$(SYNTH_LIBS_SS)" "dont_use=$(DONT_USE)" "clock_gate=$(CLOCK_GATE_CELL)" "ungated=$(TOP_UNGATED)"
 
-# The metadata stages' banks load through enables, not clock gates. A gate there needs its
-# clock about 100 ps ahead of its registers, at the far ends of the column, and gates on
-# the banks made the whole tree that much deeper (run t49: latency 405 to 671 ps at the
-# tree, against 285 to 560 without them). Run t08 missed setup at gates whose enable came
-# from the pins.
-TOP_UNGATED := *u_md_stage.bank_a* *u_md_stage.bank_b*
+# Every register set of eight bits or more is gated. The metadata stages' banks are too,
+# since their enables come from the stage's own flops (run t08 missed setup where a
+# gate's enable came from the pins or the slice).
+TOP_UNGATED :=
 $(TOP_NETLIST): MACRO_LIBS := $(SLICE_LIB)
 $(TOP_NETLIST): export SYNTH_UNGATED := $(TOP_UNGATED)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sig
@@ -83,16 +81,10 @@ export TOP_CHANNEL_UM := 10 12 12 12 12 12 12 12 12
 export TOP_MD_STAGE_CHANNELS := 0 1 2 3 4 5 6 6
 # The specification allows channels of at most 12 um, the end bands included.
 TOP_MAX_CHANNEL_UM := 12
-# The md ready and link pins of links 4 to 7 run the block's length in the ECO revision,
-# from flops that drive nothing else, so those flops take the strongest SLVT scan flop.
-# On link 3, whose stage sits at its pins, that flop missed hold at FF by 2.1 ps (run t55).
-export TOP_PIN_FLOPS := gen_port?[4-7]?.u_md_stage.ready_pin_n* gen_port?[4-7]?.u_md_stage.link_n*
-export TOP_PIN_FLOP_CELL := SDFHx4_ASAP7_75t_SL
 $(TOP_STAMPS)/1_floorplan.sig: $(TOP_NETLIST) FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ --files $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/scan_swap.tcl $(TOP_SCRIPTS)/common.tcl \
-		$(TOP_SDC) $(TOP_STAMPS)/synth.sig --env $(TOP_LAYOUT_ENV) TOP_SCAN_EXCLUDE TOP_CHANNEL_UM TOP_MD_STAGE_CHANNELS \
-		TOP_PIN_FLOPS TOP_PIN_FLOP_CELL
+		$(TOP_SDC) $(TOP_STAMPS)/synth.sig --env $(TOP_LAYOUT_ENV) TOP_SCAN_EXCLUDE TOP_CHANNEL_UM TOP_MD_STAGE_CHANNELS
 
 $(TOP_DIR)/1_floorplan.odb: $(TOP_STAMPS)/1_floorplan.sig
 	mkdir -p $(@D)
@@ -125,21 +117,19 @@ export TOP_GROUTE_HOLD_MARGIN := -1
 $(eval $(call top_stage,4_groute,groute,3_cts,TOP_SETUP_MARGIN TOP_GROUTE_HOLD_MARGIN TOP_GROUTE_SETUP_REPAIR,$(TOP_BOTH_CORNERS)))
 $(eval $(call top_stage,5_route,route,4_groute,,$(TOP_BOTH_CORNERS)))
 # On the routed top hold is repaired with a small margin, since a miss of 0.4 ps at FF was
-# left by the margin under 0 (run t16). This session's port budgets count from a register
-# chosen for both corners, and with a margin of 2 ps flat timing at SS read an md input of
-# run t56 1.4 ps short.
+# left by the margin under 0 (run t16).
 export TOP_REPAIR_ROUNDS := 2
-export TOP_REPAIR_HOLD_MARGIN := 6
+export TOP_REPAIR_HOLD_MARGIN := 2
 # Sign-off's extraction lumps a long net's capacitance into fewer segments than the
 # router's, and read run t32's worst path 17.6 ps slower (t28: 27.6 ps), most of it on the
 # runs over the slices and on the clock. Routed repair keeps that much in hand.
 export TOP_ROUTED_SETUP_MARGIN := 30
 # Clock buffer for coarse steps at the slice clock pins, where one adds about 28 ps at SS.
 # The fine step there, and the useful skew at the metadata stages, pick one of the delay
-# cells by trial.
+# cells by trial. The slice pins are held within half the 20 ps allowed between taps.
 export TOP_SKEW_BUFFER := BUFx8_ASAP7_75t_R
 export TOP_SLICE_CLOCK_STEP_PS := 28
-export TOP_SLICE_CLOCK_SPREAD_PS := 15
+export TOP_SLICE_CLOCK_SPREAD_PS := 10
 # Inputs of a stage that read under this in the routed repair's session get useful skew.
 # That session reads them about 40 ps worse than sign-off (run t34), and the last of them
 # are left to repair and the ECO stage.
@@ -149,12 +139,8 @@ export TOP_SLICE_CLOCK_DELAY_CELLS := BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUF
 # A stage's leaf nets have about 20 registers. BUFx2 gave them 100 ps of slew at SS and
 # 60.6 ps at TT, over sign-off's 60 ps (run t36), and BUFx3 66.5 ps at SS.
 export TOP_STAGE_SKEW_CELLS := $(filter-out BUFx2_ASAP7_75t_R,$(TOP_SLICE_CLOCK_DELAY_CELLS))
-# Banks clocked late for the ECO's south-edge runs, by at most this much after the mean
-# arrival, against sign-off's 47 ps window for port registers and the 100 ps of flat skew
-export TOP_STAGE_LATE_LINKS := 4 5 6 7
-export TOP_STAGE_LATE_PS := 30
 $(eval $(call top_stage,5_repair,route_repair,5_route,TOP_CLOCK_MAX_SKEW TOP_ROUTED_SETUP_MARGIN TOP_REPAIR_ROUNDS \
-	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_SKEW_TARGET_PS TOP_SLICE_CLOCK_DELAY_CELLS TOP_STAGE_SKEW_CELLS TOP_STAGE_LATE_LINKS TOP_STAGE_LATE_PS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
+	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_SKEW_TARGET_PS TOP_SLICE_CLOCK_DELAY_CELLS TOP_STAGE_SKEW_CELLS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
 	tools/hooks/top_clock_repair.tcl))
 # The last setup misses go to lower threshold voltage in place, judged at SS alone and with
 # the gap between the router's timing and sign-off's kept in hand. The gap was 17.6 to

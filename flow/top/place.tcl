@@ -32,24 +32,7 @@ foreach term [$block getBTerms] {
     }
     set_dont_touch [[$term getNet] getName]
 }
-# The scan chains' port buffers are left to repair. The placer puts them up to 215 um from their
-# pins, and in run t50 scan_out[11]'s buffer reached its pin over a detour with 419 ps of
-# slew that repair could not mend on a kept cell. Placed at their pins instead, they
-# crowded the north channel's west end, and detailed route left 9,867 violations there
-# (run t52).
-set kept_buffers {}
-foreach name $port_buffers {
-    set scan_port 0
-    foreach term [[$block findInst $name] getITerms] {
-        set net [$term getNet]
-        if {$net eq "NULL"} continue
-        foreach port [$net getBTerms] {
-            if {[regexp {^scan_(in|out)\[} [$port getName]]} { set scan_port 1 }
-        }
-    }
-    if {!$scan_port} { lappend kept_buffers $name }
-}
-set_dont_touch $kept_buffers
+set_dont_touch $port_buffers
 puts "[llength $port_buffers] port buffers, [llength $metadata_buffers] of them on metadata pins"
 
 # Global placement inside the fences
@@ -60,7 +43,6 @@ run_hook top_place
 # Placement adds no buffers of its own, so that the spine below finds each link's real loads.
 global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
 source [file dirname [info script]]/scan_stitch.tcl
-
 detailed_placement
 
 # The fences have done their job once every unit is legal in its channel. Taking them off

@@ -115,104 +115,19 @@ proc skew_stages {} {
     puts "$added skew buffers at the metadata stages"
 }
 
-# Late banks for the ECO revision
-# The ECO revision brings the md pins in at the south edge, and links 4 to 7 then run up to
-# 770 um to their stages. Their inputs met setup only at the edge there, with the banks
-# clocked about 25 ps before the mean arrival that the port budgets count from (run e10).
-# On the links that TOP_STAGE_LATE_LINKS names, each leaf net of the banks tries the delay
-# cells and keeps the latest that leaves its registers at most TOP_STAGE_LATE_PS after the
-# mean at SS and at FF, inside sign-off's window for port registers (5% of the period).
-# The flags and the write pointer, which take the valid pin, go with them. The outputs of
-# these registers go to one slice and have the slack to give.
-proc register_arrival {pin scene} {
-    with_output_to_variable text { report_arrival -scene $scene -digits 2 [get_full_name $pin] }
-    if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-        error "no clk_core arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-proc delay_stage_banks {} {
-    set limit $::env(TOP_STAGE_LATE_PS)
-    set added 0
-    foreach link $::env(TOP_STAGE_LATE_LINKS) {
-        set mean_slow [mean_clock_arrival clk_core slow]
-        set mean_fast [mean_clock_arrival clk_core fast]
-        set stage gen_port\\\[$link\\\].u_md_stage
-        set registers [get_cells -quiet [lmap name {bank_a* bank_b* has_word* full* write_bank*} { string cat $stage. $name }]]
-        if {![llength $registers]} { error "no banks at link $link's stage" }
-        set leaves [dict create]
-        foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
-            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
-        }
-        foreach {net pins} $leaves {
-            set probe [lindex $pins 0]
-            set slow [register_arrival $probe slow]
-            set fast [register_arrival $probe fast]
-            set best {}
-            set best_slow $slow
-            set best_fast $fast
-            foreach cell $::env(TOP_STAGE_SKEW_CELLS) {
-                insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name md${link}_late_trial -net_name md${link}_late_trial
-                set trial [get_cells -quiet md${link}_late_trial*]
-                if {[llength $trial] != 1} { error "no single trial buffer at link $link's banks" }
-                set trial_slow [register_arrival $probe slow]
-                set trial_fast [register_arrival $probe fast]
-                remove_buffers [get_full_name $trial]
-                if {$trial_slow - $mean_slow <= $limit && $trial_fast - $mean_fast <= $limit && $trial_slow > $best_slow} {
-                    set best $cell
-                    set best_slow $trial_slow
-                    set best_fast $trial_fast
-                }
-            }
-            if {$best ne ""} {
-                insert_buffer -buffer_cell $best -load_pins $pins -buffer_name md${link}_late -net_name md${link}_late
-                incr added
-            }
-            puts [format "link %d leaf %s: %.1f to %.1f ps at SS (mean %.1f), %.1f to %.1f ps at FF (mean %.1f), %s" \
-                $link $net $slow $best_slow $mean_slow $fast $best_fast $mean_fast [expr {$best eq "" ? "no buffer" : $best}]]
-        }
-    }
-    puts "$added late buffers at the ECO links' banks"
-}
-
 # Slice clock pins
-# The packet ports' budgets count from the top's mean register arrival, so each slice's
-# registers should come out with the top's: a slice pin's target is that mean less the
-# slice's insertion delay, the midpoint of its view's min and max clock tree paths. After
-# routing the pins also lie apart (20.7 ps at SS in run t32), and the taps must stay
-# within 20 ps. Every pin more than TOP_SLICE_CLOCK_STEP_PS and 20 ps behind the latest
-# first gets coarse TOP_SKEW_BUFFERs in series. Then each pin gets one delay cell at most:
-# every option of every pin is tried as the common aim, each other pin takes its option
-# nearest it at SS and FF together, and among the choices that keep the pins within
-# TOP_SLICE_CLOCK_SPREAD_PS the one whose mean lies nearest the target wins, else the
-# smallest spread. Trials on run t32's wires put BUFx12f at 21 ps SS and 11 ps FF, up to
-# BUFx2 at 43 and 20 ps. Judged by spread and buffer count alone, the choice put the slices
-# 40 ps after the top's registers in run t48, and by the pins as they stood 35 ps ahead in
-# run t56, which cost the ECO's packet ports at 50% 25 ps.
+# The tree is balanced on estimated wires, and after routing and the tree's own repair the
+# slice clock pins of run t32 still spread 20.7 ps at SS, where one BUFx8 step of 28 ps had
+# moved slice 3 from 7 ps early to 7 ps late. Every early pin now gets one delay buffer, of
+# the size whose trial lands nearest a common target at both SS and FF. Trials on run t32's
+# wires put BUFx12f at 21 ps SS and 11 ps FF, up to BUFx2 at 43 and 20 ps. A pin that lies
+# further ahead first gets TOP_SKEW_BUFFERs in series.
 proc slice_pin_arrival {slice scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 2 $slice/clk_core }
     if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
         error "no clk_core arrival at $slice/clk_core"
     }
     return $late
-}
-
-# The rising edge's min and max clock tree paths of the view's clock pin, at the table's
-# input slew of 20 ps, near the pins' own 25 to 40 ps
-proc slice_insertion {lib} {
-    set channel [open $lib]
-    set text [read $channel]
-    close $channel
-    set values {}
-    foreach kind {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]+)"} $kind]
-        if {![regexp $pattern $text -> table]} {
-            error "no ${kind}_clock_tree_path in $lib"
-        }
-        lappend values [lindex [split $table ","] 3]
-    }
-    expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
 }
 
 proc delay_slice_clock {slice cell name} {
@@ -243,6 +158,16 @@ proc value_spread {values} {
     expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
 }
 
+# Within TOP_SLICE_CLOCK_SPREAD_PS the choice with fewer buffers wins. The pins of run t34
+# spread 11 ps at FF without buffers, in another order than at SS, so all eight took one.
+proc better_choice {spread count best_spread best_count} {
+    set tolerance $::env(TOP_SLICE_CLOCK_SPREAD_PS)
+    if {$spread <= $tolerance && $best_spread <= $tolerance} {
+        return [expr {$count < $best_count || ($count == $best_count && $spread < $best_spread)}]
+    }
+    return [expr {$spread < $best_spread}]
+}
+
 proc balance_slice_clocks {} {
     set block [ord::get_db_block]
     set slices [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getName] : [continue]} }]
@@ -262,40 +187,38 @@ proc balance_slice_clocks {} {
         if {!$moved} break
     }
 
-    # Fine step
-    set target_slow [expr {[mean_clock_arrival clk_core slow] - [slice_insertion $::env(SLICE_LIB_SS)]}]
-    set target_fast [expr {[mean_clock_arrival clk_core fast] - [slice_insertion $::env(SLICE_LIB_FF)]}]
-    puts [format "slice clock pin targets %.1f ps SS, %.1f ps FF" $target_slow $target_fast]
+    # Fine step, one buffer at most, chosen for the smallest spread at SS and FF
     set options [dict create]
     foreach slice $slices { dict set options $slice [slice_clock_options $slice] }
     set best {}
-    set best_key {1 Inf}
-    foreach aim [concat {*}[dict values $options]] {
-        lassign $aim - aim_slow aim_fast
-        set choice [dict create]
-        dict for {other other_options} $options {
-            set nearest {}
-            set nearest_cost Inf
-            foreach option $other_options {
-                lassign $option - slow fast
-                set cost [expr {max(abs($slow - $aim_slow), abs($fast - $aim_fast))}]
-                if {$cost < $nearest_cost} {
-                    set nearest $option
-                    set nearest_cost $cost
+    set best_spread Inf
+    set best_count 0
+    dict for {slice slice_options} $options {
+        foreach target $slice_options {
+            lassign $target - target_slow target_fast
+            set choice [dict create]
+            dict for {other other_options} $options {
+                set nearest {}
+                set nearest_cost Inf
+                foreach option $other_options {
+                    lassign $option - slow fast
+                    set cost [expr {max(abs($slow - $target_slow), abs($fast - $target_fast))}]
+                    if {$cost < $nearest_cost} {
+                        set nearest $option
+                        set nearest_cost $cost
+                    }
                 }
+                dict set choice $other $nearest
             }
-            dict set choice $other $nearest
-        }
-        set slow_values [lmap option [dict values $choice] { lindex $option 1 }]
-        set fast_values [lmap option [dict values $choice] { lindex $option 2 }]
-        set choice_spread [expr {max([value_spread $slow_values], [value_spread $fast_values])}]
-        set offset [expr {abs([tcl::mathop::+ {*}$slow_values] / [llength $slow_values] - $target_slow)
-            + abs([tcl::mathop::+ {*}$fast_values] / [llength $fast_values] - $target_fast)}]
-        set key [expr {$choice_spread <= $::env(TOP_SLICE_CLOCK_SPREAD_PS) ? [list 0 $offset] : [list 1 $choice_spread]}]
-        if {[lindex $key 0] < [lindex $best_key 0] || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
-            set best $choice
-            set best_key $key
-            set best_spread $choice_spread
+            set slow_values [lmap option [dict values $choice] { lindex $option 1 }]
+            set fast_values [lmap option [dict values $choice] { lindex $option 2 }]
+            set choice_spread [expr {max([value_spread $slow_values], [value_spread $fast_values])}]
+            set count [llength [lsearch -all -not -index 0 [dict values $choice] {}]]
+            if {[better_choice $choice_spread $count $best_spread $best_count]} {
+                set best $choice
+                set best_spread $choice_spread
+                set best_count $count
+            }
         }
     }
     dict for {slice option} $best {
@@ -341,9 +264,8 @@ for {set round 1} {$round <= $::env(TOP_REPAIR_ROUNDS)} {incr round} {
     puts $summary "round_${round}_hold_wns_ps [format %.1f [worst_slack -min]]"
     global_route -start_incremental
     if {$round == 1} {
-        skew_stages
-        delay_stage_banks
         balance_slice_clocks
+        skew_stages
         release_slew_nets
     }
     repair_design

@@ -29,12 +29,8 @@ foreach inst [$block getInsts] {
     foreach pin {CLK D QN} {
         dict set nets $pin [[$inst findITerm $pin] getNet]
     }
-    set scan_master SDFHx${size}_ASAP7_75t_$vt
-    foreach pattern $::env(TOP_PIN_FLOPS) {
-        if {[string match $pattern [string map {\\ {}} $name]]} { set scan_master $::env(TOP_PIN_FLOP_CELL) }
-    }
     odb::dbInst_destroy $inst
-    set scan_flop [odb::dbInst_create $block [$db findMaster $scan_master] $name]
+    set scan_flop [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
     dict for {pin net} $nets {
         if {$net ne "NULL"} { [$scan_flop findITerm $pin] connect $net }
     }
