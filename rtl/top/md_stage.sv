@@ -34,22 +34,16 @@ module md_stage (
   logic         out_fire;
   logic         has_word_next;
   logic         full_next;
-  logic         may_fill;
 
   assign in_fire = in_valid & ready_q;
   assign out_fire = has_word & out_ready;
   assign has_word_next = full | in_fire | (has_word & ~out_ready);
   assign full_next = (full | (in_fire & has_word)) & ~out_ready;
 
-  // Ready counts every cycle with ready high as a transfer, so it never waits on the valid
-  // pin. In the ECO revision the valid and ready pins both run the block's length, and a
-  // flop between them could not meet both. While the slice stalls with one word held,
-  // ready therefore drops every other cycle.
-  assign may_fill = (full | (ready_q & has_word)) & ~out_ready;
-
   // Control
   // The pins' ready and link come from flops of their own that hold them inverted, so each
-  // pin is driven from the flop's only output with no gate between.
+  // pin is driven from the flop's only output with no gate between. In the ECO revision
+  // these run the full length of the block to the south edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
@@ -60,8 +54,8 @@ module md_stage (
       read_bank <= 1'b0;
       link_n <= 1'b1;
     end else begin
-      ready_q <= ~may_fill;
-      ready_pin_n <= may_fill;
+      ready_q <= ~full_next;
+      ready_pin_n <= full_next;
       has_word <= has_word_next;
       full <= full_next;
       link_n <= 1'b0;
