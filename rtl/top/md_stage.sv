@@ -3,8 +3,7 @@
 // A two-entry FIFO in two banks that take turns: the pins write the bank
 // under the write pointer and the slice reads the one under the read
 // pointer. The ready toward the pins comes straight from a flop, so the
-// traffic manager sees no path into the slice. Bits 15:0 (reserved) are not
-// stored.
+// traffic manager sees no path into the slice. Bits 15:0 (reserved) are not stored.
 module md_stage (
   input  logic         clk,
   input  logic         rst_n,
@@ -21,44 +20,32 @@ module md_stage (
 );
 
   logic         ready_q;
-  logic         ready_pin_n;
-  logic         has_word;
-  logic         full;
+  logic [1:0]   count;
   logic         write_bank;
   logic         read_bank;
-  logic         link_n;
   logic [191:16] bank_a;
   logic [191:16] bank_b;
 
   logic         in_fire;
   logic         out_fire;
-  logic         has_word_next;
-  logic         full_next;
+  logic [1:0]   count_next;
 
   assign in_fire = in_valid & ready_q;
-  assign out_fire = has_word & out_ready;
-  assign has_word_next = full | in_fire | (has_word & ~out_ready);
-  assign full_next = (full | (in_fire & has_word)) & ~out_ready;
+  assign out_fire = out_valid & out_ready;
+  assign count_next = count + 2'(in_fire) - 2'(out_fire);
 
   // Control
-  // The pins' ready and link come from flops of their own that hold them inverted, so each
-  // pin is driven from the flop's only output with no gate between. In the ECO revision
-  // these run the full length of the block to the south edge.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
-      ready_pin_n <= 1'b1;
-      has_word <= 1'b0;
-      full <= 1'b0;
+      count <= 2'd0;
       write_bank <= 1'b0;
       read_bank <= 1'b0;
-      link_n <= 1'b1;
+      link <= 1'b0;
     end else begin
-      ready_q <= ~full_next;
-      ready_pin_n <= full_next;
-      has_word <= has_word_next;
-      full <= full_next;
-      link_n <= 1'b0;
+      ready_q <= (count_next != 2'd2);
+      count <= count_next;
+      link <= 1'b1;
       if (in_fire) begin
         write_bank <= ~write_bank;
       end
@@ -71,9 +58,8 @@ module md_stage (
   // Data banks
   // While ready is high the bank under the write pointer is free, so it loads
   // whether the word is valid or not. Its enable then comes from this stage's
-  // own flops, and only the enable's select stands between the pins and the
-  // register, which the south-edge links of the ECO revision need for their
-  // full-length run.
+  // own flops, and the pins reach the register with no logic in front, which
+  // the south-edge links of the ECO revision need for their full-length run.
   always_ff @(posedge clk) begin
     if (ready_q & ~write_bank) begin
       bank_a <= in_data[191:16];
@@ -83,9 +69,8 @@ module md_stage (
     end
   end
 
-  assign in_ready = ~ready_pin_n;
-  assign link = ~link_n;
+  assign in_ready = ready_q;
   assign out_data = {read_bank ? bank_b : bank_a, 16'd0};
-  assign out_valid = has_word;
+  assign out_valid = (count != 2'd0);
 
 endmodule
