@@ -47,10 +47,9 @@ $(TOP_STAMPS)/synth.sig: $(SLICE_STAMP) FORCE
 	@$(STAMP) $@ --files $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(SLICE_STAMP) \
 		--set "libs=$(SYNTH_LIBS_SS)" "dont_use=$(DONT_USE)" "clock_gate=$(CLOCK_GATE_CELL)" "ungated=$(TOP_UNGATED)"
 
-# Every register set of eight bits or more is gated. The metadata stages' banks are too,
-# since their enables come from the stage's own flops (run t08 missed setup where a
-# gate's enable came from the pins or the slice).
-TOP_UNGATED :=
+# The metadata stages' data banks load through enables, because a gate's enable from the
+# pins or the slice misses setup against the gate's early clock (run t08).
+TOP_UNGATED := *u_md_stage.main_data_n* *u_md_stage.skid_data_n*
 $(TOP_NETLIST): MACRO_LIBS := $(SLICE_LIB)
 $(TOP_NETLIST): export SYNTH_UNGATED := $(TOP_UNGATED)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sig

@@ -70,7 +70,7 @@ proc skew_stages {} {
     if {![llength $::env(TOP_STAGE_SKEW_CELLS)]} { error "no delay cells for the stages' skew" }
     set added 0
     for {set link 0} {$link < 8} {incr link} {
-        set registers [get_cells -quiet [list gen_port\\\[$link\\\].u_md_stage.bank_a* gen_port\\\[$link\\\].u_md_stage.bank_b*]]
+        set registers [get_cells -quiet [list gen_port\\\[$link\\\].u_md_stage.main_data_n* gen_port\\\[$link\\\].u_md_stage.skid_data_n*]]
         if {![llength $registers]} { error "no data registers at link $link's stage" }
         set leaves [dict create]
         foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
