@@ -9,7 +9,10 @@ whether that test or run has been done and what it showed, and names the run
 record where there is one. The metadata spine was changed after the first
 layouts so that every channel meets 12 um (D7), and the changed plan was
 reviewed again in the same way, against the requirements alone. Rows V1 to V6
-are that review's findings.
+are that review's findings. A metadata stage built for the ECO's long runs was
+then tried and taken back (runs t48 to t58). Its review against the
+requirements, the specification and the stage's RTL found W6, which holds for
+the stage as built too.
 
 .. list-table::
    :header-rows: 1
@@ -271,7 +274,9 @@ are that review's findings.
        e08), 157 ps of it in the base's hold buffers on that run. Without
        them and with SLVT repeaters it misses by 108.5 ps (run e09), about
        the 94 ps by which the base clocks the stages ahead of the mean
-       arrival. Open until the base clocks those stages later
+       arrival. A stage built for the long runs, with its banks clocked 30 ps
+       late, brought the flow's reading to -22.8 ps (run e17), but sign-off
+       read that layout at -102.5 ps (D9). Open
    * - V3
      - Moderate
      - With repeaters only in channels, the ECO needs 0, 0, 1, 1, 2, 2, 3 and
@@ -318,3 +323,24 @@ are that review's findings.
        route again.
      - The ECO's detailed route with no violation.
      - Passed: no violation (run e08, record ``eco_revision``)
+   * - D9
+     - Serious
+     - Found at sign-off's timing of the ECO (run e17). Sign-off's extraction
+       gives a 212 um repeater step on M7 the same capacitance and resistance
+       as the flow's, but as one 2.6 kOhm resistor with about 30 fF of
+       coupling at its far end, so each step reads 50 to 90 ps slower than in
+       the flow (md5 input -102.5 ps at SS against about -5 ps).
+     - None within the ECO's allowance: steps of one channel on links 4 to 7
+       need about 1,400 more instances than the 12% allows. The flow's ECO
+       check does not model it.
+     - The ECO's sign-off.
+     - Open (run records t48 to t58)
+   * - W6
+     - Minor
+     - In the cycle in which a stage's reset is first asserted, ready is still
+       high, so a word taken at that edge is cleared with the stage, although
+       no port may accept a transfer while the logic behind it is in reset.
+     - None yet. The interface does not say what becomes of a word taken in
+       that cycle.
+     - A bench case with a transfer in the first cycle of the stage's reset.
+     - Open

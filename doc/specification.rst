@@ -408,9 +408,15 @@ The routed ECO bears the estimate out for the runs, 312 to 368 ps from the
 pin to channel 5, and takes the base's hold buffers off the long runs, but
 the inputs of links 4, 6 and 7 still miss setup at SS by up to 108.5 ps
 (run e09). Their stages are clocked about 95 ps ahead of the mean arrival
-that the budget counts from, and the ECO may change no clock. The base
-therefore has to clock the stages of links 4 to 7 later, which their short
-base runs allow (design review, V2).
+that the budget counts from, and the ECO may change no clock. A stage built
+for the long runs (two banks that take turns, each behind a single select)
+on a base that clocked the banks of links 4 to 7 up to 30 ps late brought the
+flow's reading to -22.8 ps (run e17), but its base failed sign-off's slew
+check and it was taken back. Sign-off's extraction reads each 212 um step of
+M7 as one resistor with most of the coupling at its far end, 50 to 90 ps
+slower than the flow, and read the same ECO at -102.5 ps. Steps of one
+channel would suit that extraction, but on links 4 to 7 they need about 1,400
+more instances than the 12% allows (design review, V2 and D9).
 
 The pins keep the west-to-east order of the registers that they feed but are
 spread over the whole south edge, so that the runs share the M7 tracks over

@@ -684,3 +684,135 @@ commit that holds it.
      - 0
      - -
      - :doc:`eco_revision`
+   * - t48
+     - arouca_int
+     - 7e9d2bb
+     - Trial stage with two gated banks: routed; slice pins a buffer each, 40 ps after the top's registers, 14,883 hold buffers
+     - +51.9
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - t49
+     - arouca_int
+     - 4281c62
+     - Trial stage, flags and pin flops: tree 405 to 671 ps at CTS with the bank gates; flat skew 88.2 ps
+     - +44.7
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - t50
+     - arouca_int
+     - 4281c62
+     - Banks on enables, late banks 35 ps: flat setup -36.8 ps on scan_out[11] (419 ps slew)
+     - -16.6
+     - -16.6
+     - +1.9 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - t52
+     - arouca_int
+     - ee2b18c
+     - Scan port buffers at their pins: detailed route failed in the north channel
+     - -
+     - -
+     - -
+     - -
+     - 9,867
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - t53
+     - arouca_int
+     - ee2b18c
+     - Slice pins aimed at the top's mean: flat skew 100.9 ps, pins 33.1 ps apart
+     - +13.7
+     - 0
+     - -13.9 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - t55
+     - arouca_int
+     - ee2b18c
+     - Late limit 30 ps: flat hold -2.1 ps at FF on md3_link
+     - +53.4
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - t56
+     - arouca_int
+     - ee2b18c
+     - SDFHx4 on links 4 to 7 only: flat hold -1.4 ps at SS
+     - +35.7
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - t58
+     - arouca_int
+     - 19cbfe5
+     - Trial base: flat timing passes; sign-off electrical failed (21 pins over the slew limit), stopped
+     - +25.0
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - e10
+     - arouca_int_eco
+     - 4281c62
+     - Top ECO on t48: valid through adders, ready through a shared inverter
+     - -119.1
+     - -
+     - -39.2 (SS)
+     - -
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - e13
+     - arouca_int_eco
+     - ee2b18c
+     - Top ECO on t53: base buffers left on link 4's runs
+     - -122.8
+     - -
+     - +6.8 (SS)
+     - -
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - e15
+     - arouca_int_eco
+     - ee2b18c
+     - Top ECO on t55: hold buffers on link 6's write pointer
+     - -41.5
+     - -
+     - -7.5 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
+   * - e17
+     - arouca_int_eco
+     - 19cbfe5
+     - Top ECO on t58 with SLVT swaps: flow -41.6 ps; sign-off's timing alone -102.5 ps at SS
+     - -41.6
+     - -
+     - +12.5 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`t48_md_stage_trial`
