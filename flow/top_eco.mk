@@ -21,16 +21,36 @@ TOP_ECO_SESSION := TOP_OUT=$(TOP_ECO_DIR) TOP_SDC=$(TOP_ECO_SDC) SLICE_LIB_SS=$(
 	SLICE_LIB_FF=$(SLICE_ECO_VIEWS)/$(SLICE)_FF.lib
 
 # ECO database
-$(TOP_ECO_STAMPS)/6_final.sig: $(TOP_DIR)/6_final.odb $(TOP_ECO_SDC) $(TOP_ECO_SLICE_LIBS) FORCE
+# Hold on the short md runs is repaired with both corners loaded, keeping this margin.
+export TOP_ECO_HOLD_MARGIN := 5
+export TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_SL
+$(TOP_ECO_STAMPS)/6_route.sig: $(TOP_DIR)/6_final.odb $(TOP_ECO_SDC) $(TOP_ECO_SLICE_LIBS) FORCE
 	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_metadata.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_SCRIPTS)/clean_route.tcl \
 		tools/hooks/top_route_options.tcl $(TOP_ECO_SDC) $(TOP_STAMPS)/6_final.sig $(TOP_ECO_STAMPS)/sdc.sig \
 		$(TOP_ECO_SLICE_LIBS) --env PLATFORM TECH_LEF CELL_LEFS LAYOUT_LIBS_SS LAYOUT_LIBS_FF SLICE_LEF \
-		TOP_SPINE_REPEATER TOP_MD_STAGE_CHANNELS TOP_FILL_CELLS
+		TOP_ECO_REPEATER TOP_MD_STAGE_CHANNELS TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN --set $(TOP_BOTH_CORNERS)
+
+$(TOP_ECO_DIR)/6_route.odb: $(TOP_ECO_STAMPS)/6_route.sig
+	mkdir -p $(@D)
+	$(TOP_ECO_SESSION) $(TOP_BOTH_CORNERS) TOP_ECO_START=$(TOP_DIR)/6_final.odb \
+		$(call layout,$(TOP_SCRIPTS)/eco_metadata.tcl,$(TOP_ECO_DIR)/6_route.log)
+
+# Last setup misses, by threshold-voltage swaps at SS within this margin, found on the
+# extracted route and applied to the routed database
+export TOP_ECO_VT_MARGIN := 15
+$(TOP_ECO_STAMPS)/6_vt.sig: $(TOP_ECO_DIR)/6_route.odb FORCE
+	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_vt.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_ECO_STAMPS)/6_route.sig \
+		--env TOP_ECO_VT_MARGIN
+
+$(TOP_ECO_DIR)/reports/eco_vt_swaps.txt: $(TOP_ECO_STAMPS)/6_vt.sig
+	$(TOP_ECO_SESSION) TOP_CORNER=SS $(call layout,$(TOP_SCRIPTS)/eco_vt.tcl,$(TOP_ECO_DIR)/6_vt.log)
+
+$(TOP_ECO_STAMPS)/6_final.sig: $(TOP_ECO_DIR)/reports/eco_vt_swaps.txt FORCE
+	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_final.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_ECO_STAMPS)/6_vt.sig \
+		--env TOP_FILL_CELLS
 
 $(TOP_ECO_DIR)/6_final.odb: $(TOP_ECO_STAMPS)/6_final.sig
-	mkdir -p $(@D)
-	$(TOP_ECO_SESSION) TOP_ECO_START=$(TOP_DIR)/6_final.odb \
-		$(call layout,$(TOP_SCRIPTS)/eco_metadata.tcl,$(TOP_ECO_DIR)/6_final.log)
+	$(TOP_ECO_SESSION) $(call layout,$(TOP_SCRIPTS)/eco_final.tcl,$(TOP_ECO_DIR)/6_final.log)
 
 $(TOP_ECO_DIR)/6_final.def $(TOP_ECO_DIR)/6_final.v $(TOP_ECO_DIR)/6_final.spef: $(TOP_ECO_DIR)/6_final.odb
 	@test -f $@

@@ -54,11 +54,11 @@ set touched_nets [dict create]
 proc touch {net} { dict set ::touched_nets [$net getName] 1 }
 proc is_turn {inst} { string match {md[0-7]_turn_*} [$inst getName] }
 
-# The base's hold buffers on an md input held its short run from the mouth. Every link
-# whose ECO run needs a repeater is long enough without them: on link 7 they took 157 ps
-# (run e08).
-proc is_spare_hold {inst link} {
-    expr {[lindex $::env(TOP_MD_STAGE_CHANNELS) $link] >= 2 && [regexp {^hold\d+$} [$inst getName]]
+# The base's hold, slew and timing buffers on an md input served its short run from the
+# mouth. Every link whose ECO run needs a repeater is long enough without them: on link 7
+# they took 157 ps (run e08).
+proc is_spare_buffer {inst link} {
+    expr {[lindex $::env(TOP_MD_STAGE_CHANNELS) $link] >= 2 && [regexp {^(hold|load_slew|rebuffer)\d+$} [$inst getName]]
           && [regexp {^BUF} [[$inst getMaster] getName]]}
 }
 
@@ -77,7 +77,7 @@ foreach name $metadata {
             while 1 {
                 set turns [lmap load [$net getITerms] {
                     set inst [$load getInst]
-                    expr {[is_turn $inst] || [is_spare_hold $inst $link] ? $inst : [continue]}
+                    expr {[is_turn $inst] || [is_spare_buffer $inst $link] ? $inst : [continue]}
                 }]
                 if {![llength $turns]} break
                 foreach turn $turns {
@@ -119,7 +119,44 @@ foreach name $metadata {
     }
     touch [$term getNet]
 }
-puts "$removed turn repeaters and hold buffers taken out"
+puts "$removed turn repeaters and buffers taken out"
+
+# Hold buffers in front of a stage register held the base's md input on its short run
+# from the mouth. On the long ECO runs they only cost setup (a 27 ps buffer behind link
+# 6's main register select in run e09), so they go. The register's other inputs come from
+# the stage itself.
+set stage_registers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^gen_port\[(\d)\]\.u_md_stage\.(main_data_n|skid_data_n|main_valid|skid_valid|ready_q)} \
+            [string map {\\ {}} [$inst getName]] -> link]} continue
+    if {[lindex $::env(TOP_MD_STAGE_CHANNELS) $link] >= 2} { lappend stage_registers $inst }
+}
+set stripped 0
+foreach inst $stage_registers {
+    set data [$inst findITerm D]
+    while 1 {
+        set driver ""
+        foreach term [[$data getNet] getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || ![regexp {^hold\d+$} [$driver getName]] || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set upstream [[$driver findITerm A] getNet]
+        set downstream [[$driver findITerm Y] getNet]
+        foreach load [$downstream getITerms] {
+            if {[$load getInst] eq $driver} continue
+            set kept [[$load getInst] isDoNotTouch]
+            [$load getInst] setDoNotTouch 0
+            $load disconnect
+            $load connect $upstream
+            [$load getInst] setDoNotTouch $kept
+        }
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $downstream
+        touch $upstream
+        incr stripped
+    }
+}
+puts "$stripped hold buffers in front of the stages' registers taken out"
 
 # Pins on the south edge
 # The pins keep the order of the cells that their port buffers serve, from west to east,
@@ -179,13 +216,26 @@ for {set n 0} {$n < 8} {incr n} {
     set north [expr {$n < 7 ? [lindex $slices [expr {$n + 1}] 1] : [$core yMax]}]
     set channel_middle($n) [expr {([lindex $slices $n 2] + $north) / 2}]
 }
+# A link whose stage lies two channels or more north gets its port buffers in SLVT, as
+# its repeaters below.
+proc fast_master {master} {
+    set fast [[ord::get_db] findMaster [regsub {_R$} [$master getName] _SL]]
+    expr {$fast eq "NULL" ? $master : $fast}
+}
 set moved_buffers {}
 foreach name $metadata {
+    regexp {^md(\d)_} $name -> link
     set term [$block findBTerm $name]
     foreach pin [[$term getNet] getITerms] {
         set buffer [$pin getInst]
         $buffer setPlacementStatus PLACED
         $buffer setLocation [[$term getBBox] xMin] [expr {$channel_middle(S) / $row_height * $row_height}]
+        if {[lindex $::env(TOP_MD_STAGE_CHANNELS) $link] >= 2} {
+            set kept [$buffer isDoNotTouch]
+            $buffer setDoNotTouch 0
+            $buffer swapMaster [fast_master [$buffer getMaster]]
+            $buffer setDoNotTouch $kept
+        }
         lappend moved_buffers $buffer
     }
 }
@@ -195,10 +245,11 @@ foreach name $metadata {
 # longest that keeps the run's slew and delay in hand, so every bit gets one in each odd
 # channel south of its stage's channel: 0, 0, 1, 1, 2, 2, 3 and 3 for links 0 to 7.
 # Outputs get the same, from the stage down.
-# The repeaters are the spine's cell in SLVT, since the runs to channel 6 have no slack to
-# spare (run e08).
-set repeater_master [$db findMaster [regsub {_R$} $::env(TOP_SPINE_REPEATER) _SL]]
-if {$repeater_master eq "NULL"} { error "no SLVT twin of $::env(TOP_SPINE_REPEATER)" }
+# The repeaters are SLVT, since the runs to channel 6 have no slack to spare (run e08).
+# On link 6's routed runs BUFx12f took 11 ps off the spine's BUFx16f, and BUFx24, BUFx10
+# and BUFx8 were 19 to 39 ps slower (run e17).
+set repeater_master [$db findMaster $::env(TOP_ECO_REPEATER)]
+if {$repeater_master eq "NULL"} { error "no cell $::env(TOP_ECO_REPEATER)" }
 set repeaters {}
 
 proc add_eco_repeater {net loads x y name} {
@@ -235,6 +286,19 @@ foreach name $metadata {
 }
 puts "[llength $moved_buffers] port buffers moved, [llength $repeaters] repeaters added"
 
+# The repeater that starts each ready and link run beside its stage goes to SLVT too.
+set fast_starts 0
+foreach inst [$block getInsts] {
+    if {![regexp {^md(\d)_out_} [$inst getName] -> link]} continue
+    if {[lindex $::env(TOP_MD_STAGE_CHANNELS) $link] < 2} continue
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [fast_master [$inst getMaster]]
+    $inst setDoNotTouch $kept
+    incr fast_starts
+}
+puts "$fast_starts output run starts in SLVT"
+
 # Only the new and moved cells are placed; everything else stays locked.
 set placed_here [dict create]
 foreach inst [concat $moved_buffers $repeaters] { dict set placed_here [$inst getName] 1 }
@@ -256,6 +320,59 @@ foreach name [dict keys $touched_nets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental -congestion_report_file $out_dir/reports/eco_congestion.rpt
+
+# Hold on the short runs
+# Links 0 and 1 now run about one slice from their pins, where the base's runs came down
+# from a mouth channel, and link 0's inputs missed hold at FF by 33.4 ps (run e09). This
+# session loads both corners, and hold is repaired on the md input runs of links whose
+# stage lies in channel 0 or 1: every other net is kept from the repair. Its port budgets
+# count from a register chosen for both corners, so the margin covers the difference to
+# each corner alone. With every md input run open to it, repair put 1,023 buffers on them,
+# also on the long runs, and the ECO went over its allowance (run e11). On the packet
+# ready inputs as well, it cost them 35 to 42 ps of setup (run e17).
+proc input_runs {} {
+    set runs {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        if {![regexp {^md(\d)_} [$term getName] -> link] || [$term getIoType] ne "INPUT"} continue
+        if {[lindex $::env(TOP_MD_STAGE_CHANNELS) $link] >= 2} continue
+        foreach pin [[$term getNet] getITerms] {
+            set net [[[$pin getInst] findITerm Y] getNet]
+            while {$net ne "NULL"} {
+                lappend runs $net
+                set next "NULL"
+                foreach load [$net getITerms] {
+                    if {[string match {md[0-7]_north_*} [[$load getInst] getName]] && [$load isInputSignal]} {
+                        set next [[[$load getInst] findITerm Y] getNet]
+                    }
+                }
+                set net $next
+            }
+        }
+    }
+    return $runs
+}
+set runs [dict create]
+foreach net [input_runs] { dict set runs [$net getName] 1 }
+set held {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch] || [$net isSpecial] || [dict exists $runs [$net getName]]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental
+foreach inst $locked { $inst setPlacementStatus PLACED }
+foreach net $held { $net setDoNotTouch 0 }
 
 set route_options {}
 run_hook top_route_options
@@ -333,27 +450,37 @@ filler_placement $::env(TOP_FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Counts against the start: added, resized and moved cells, taps and fill aside
+# Counts against the start: added, resized and moved cells, taps and fill aside. A cell
+# that is both moved and resized is one touched instance.
 set added 0
 set resized 0
 set moved 0
 set kept 0
+set touched 0
 foreach inst [$block getInsts] {
     if {[is_physical $inst] || [[$inst getMaster] isBlock]} continue
     set name [$inst getName]
     if {![dict exists $start $name]} {
         incr added
+        incr touched
         continue
     }
     lassign [dict get $start $name] master location orient
-    if {[[$inst getMaster] getName] ne $master} { incr resized }
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { incr moved }
+    set changed 0
+    if {[[$inst getMaster] getName] ne $master} {
+        incr resized
+        set changed 1
+    }
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+        incr moved
+        set changed 1
+    }
+    incr touched $changed
     incr kept
 }
 set removed_cells [expr {[dict size $start] - $kept}]
-set touched [expr {$added + $resized + $moved}]
 set allowed [expr {int(0.12 * [dict size $start])}]
-set report [open $out_dir/reports/eco_counts.txt w]
+set report [open $out_dir/reports/eco_route_counts.txt w]
 puts $report "start_instances [dict size $start]"
 puts $report "cells_added $added"
 puts $report "cells_resized $resized"
@@ -365,10 +492,5 @@ puts $report "route_violations $route_violations"
 close $report
 if {$touched > $allowed} { error "the ECO touches $touched instances, over the $allowed allowed" }
 
-save_stage 6_final
-write_verilog -remove_cells [list TAPCELL_ASAP7_75t_R {*}$::env(TOP_FILL_CELLS)] $out_dir/6_final.v
+save_stage 6_route
 if {$route_violations > 0} { error "the ECO's route leaves $route_violations violations ([file tail $last_report])" }
-
-# The database is written before extraction, which drops the router's patches.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out_dir/6_final.spef
