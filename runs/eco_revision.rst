@@ -173,13 +173,62 @@ Its first run also kept the pin order, which failed on five west pins
 been md pins. Those pins keep their shapes and places, which the pins item
 checks, so the pin order was taken out of the ECO's frozen table.
 
+Run e18
+-------
+
+A stage built for the long runs was tried on new bases in runs t48 to t58
+and taken back (record ``t48_md_stage_trial``). What it taught went into the
+ECO stage on the base of t47, as run e18 (commit 163d389, but for a variable's
+name):
+
+- The base's hold, slew and timing buffers come off the md inputs of links 2
+  to 7 (2,056 with the turn repeaters), and the hold buffers in front of
+  their stages' registers too (1,626).
+- Hold is repaired on the md inputs of links 0 and 1 alone, with both
+  corners loaded and 5 ps of margin (937 buffers).
+- The repeaters are BUFx12f in SLVT, and the port buffers and output run
+  starts of links 2 to 7 are SLVT.
+- A stage at SS alone swaps the cells of the last setup misses to SLVT, worst
+  paths first, up to the allowance (182 swaps), and a final stage applies
+  them to the routed database before extraction.
+
+The counts and the flow's per-corner checks::
+
+    cells_added 3085
+    cells_resized 1081
+    cells_moved 1432
+    cells_removed 3682
+    touched 4707
+    allowed 4707
+    route_violations 0
+    setup_wns_FF_ps 104.6
+    hold_wns_FF_ps 6.2
+
+At SS the flow reads setup -44.0 ps (-76.4 ps before the swaps) and hold
++26.5 ps. The ECO's GDS was built and its whole sign-off ran
+(``signoff/arouca_int_eco.toml``, recorded)::
+
+    PASS  frozen       6 of 6 items passed, 265 s
+    FAIL  electrical   7 of 13 items passed, 490 s
+        fail slew/func/SS: 100 pins over; worst md3_north_1_34678/A 0.4638 ns (at most 0.32), md3_north_1_34677/A 0.4555 ns (at most 0.32)
+    OPEN  slack        39 of 42 items passed, 491 s
+        fail setup/func/SS: -0.10494 ns (at least 0), md7_data[92] to gen_port[7].u_md_stage.main_data_n[92]$_DFFE_PP_/D; 471 of 17253 endpoints miss, by 12.38 ns in all
+        fail output_setup/func/SS: -0.051989 ns (at least 0), gen_port[7].u_md_stage.link$_DFF_P_/QN to md7_link; 4 of 4284 endpoints miss, by 0.08577 ns in all
+
+The verdict, with DRC, LVS, routing, the grid, drop and the function checks
+passed::
+
+    SIGNOFF FAIL arouca_int_eco (not signed off): 28 passed; failed: electrical; open: slack; not applicable: antenna, rebuilt, faults, record
+
+Sign-off reads the md runs about 60 ps slower than the flow, and their first
+steps' slew over the limit, because its extraction gives each 212 um step of
+M7 one resistor with most of the coupling at its far end (design review D9).
+
 Not done
 --------
 
-The top ECO is not closed: it routes (e09) but misses setup on links 4, 6
-and 7 and hold on link 0, so its GDS and sign-off
-(``signoff/arouca_int_eco.toml``) have not run. The design review's V2 is confirmed by measurement. Meeting
-it needs the base to keep the ECO in view: the stages of links 6 and 7 clocked
-later in the base (their base inputs and outputs have the slack), which the
-ECO then keeps, and fewer hold buffers on those runs. That changes the base's
-layout and its sign-off.
+The top ECO is not closed. Run e18 routes clean within the allowance, keeps
+the frozen design, and meets hold, but misses setup at SS and the slew limit
+in sign-off. Steps of one channel on the runs of links 4 to 7, which that
+extraction would need, take about 1,400 more instances than the 12% allows,
+and the flow's own ECO check does not read the runs as sign-off does.

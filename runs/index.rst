@@ -816,3 +816,14 @@ commit that holds it.
      - 0
      - -
      - :doc:`t48_md_stage_trial`
+   * - e18
+     - arouca_int_eco
+     - 163d389
+     - Top ECO on t47: base buffers off the long runs, hold on links 0 and 1, BUFx12f, SLVT swaps to the allowance; whole sign-off: SIGNOFF FAIL (setup -104.9 ps at SS, 100 pins over the slew limit)
+     - -104.9 (sign-off); -44.0 (flow)
+     - -12,380
+     - +3.9 (sign-off)
+     - -
+     - 0
+     - 5,894 (sign-off)
+     - :doc:`eco_revision`
