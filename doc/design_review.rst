@@ -329,7 +329,8 @@ the stage as built too.
        gives a 212 um repeater step on M7 the same capacitance and resistance
        as the flow's, but as one 2.6 kOhm resistor with about 30 fF of
        coupling at its far end, so each step reads 50 to 90 ps slower than in
-       the flow (md5 input -102.5 ps at SS against about -5 ps).
+       the flow (md5 input -102.5 ps at SS against about -5 ps in run e17;
+       -104.9 ps in run e18's sign-off, where the flow read -44.0 ps).
      - None within the ECO's allowance: steps of one channel on links 4 to 7
        need about 1,400 more instances than the 12% allows. The flow's ECO
        check does not model it.

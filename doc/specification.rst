@@ -414,9 +414,12 @@ on a base that clocked the banks of links 4 to 7 up to 30 ps late brought the
 flow's reading to -22.8 ps (run e17), but its base failed sign-off's slew
 check and it was taken back. Sign-off's extraction reads each 212 um step of
 M7 as one resistor with most of the coupling at its far end, 50 to 90 ps
-slower than the flow, and read the same ECO at -102.5 ps. Steps of one
-channel would suit that extraction, but on links 4 to 7 they need about 1,400
-more instances than the 12% allows (design review, V2 and D9).
+slower than the flow, and read the same ECO at -102.5 ps. On the base as
+built, the ECO with the base's buffers taken off the long runs, BUFx12f
+repeaters and SLVT swaps up to the allowance reads -44.0 ps in the flow and
+-104.9 ps in sign-off, with 100 pins over the slew limit (run e18). Steps of
+one channel would suit that extraction, but on links 4 to 7 they need about
+1,400 more instances than the 12% allows (design review, V2 and D9).
 
 The pins keep the west-to-east order of the registers that they feed but are
 spread over the whole south edge, so that the runs share the M7 tracks over
@@ -548,8 +551,10 @@ The top's limit plans 24,000 cells of synthesized logic, against which the
 top synthesizes to 15,452. The placed top holds more: the 10,022 packet and
 metadata port buffers, the spine's repeaters, the clock tree and the hold and
 repair buffers, 39,232 cells in the final netlist of run t46 (taps and fill
-aside). The ECO's 12% is taken of those, about 4,700, and the metadata change
-needs about 3,600 of them (see Metadata spine). The slice's ECO may touch 2%
+aside). The ECO's 12% is taken of those, 4,707, and the metadata change
+needs about 3,600 of them for its pins, port buffers and repeaters (see
+Metadata spine). Hold buffers on the short runs of links 0 and 1 and the SLVT
+swaps of the last misses take the rest (run e18). The slice's ECO may touch 2%
 of its 42,672 instances, 853.
 
 ``RECORD_WORDS`` sets the record's longest length and moves the slice's size
