@@ -42,8 +42,11 @@ constraints as patched copies (``int_slice.sdc``, ``arouca_int.sdc``). Each
 level's ECO stage reports the instances that it added, resized, moved and
 removed (``reports/eco_counts.txt`` or ``eco_summary.txt``), and sign-off's
 frozen check compares the ECO's clock tree, logic, ports, pins and outline
-with the base. The slice's ECO views are built and signed off. The top's are
-not yet: its route leaves 4 shorts (specification, Metadata spine).
+with the base. The slice's ECO views are built and signed off. The top's
+database, netlist, SPEF and GDS are built (run e18) and keep the frozen
+design, but they fail sign-off on setup at SS and on slew along the md runs
+from the south edge, so they are not signed off (specification, Metadata
+spine).
 
 Neighbours
 ----------
