@@ -39,7 +39,7 @@ $(TOP_ECO_DIR)/6_route.odb: $(TOP_ECO_STAMPS)/6_route.sig
 # extracted route and applied to the routed database
 export TOP_ECO_VT_MARGIN := 15
 $(TOP_ECO_STAMPS)/6_vt.sig: $(TOP_ECO_DIR)/6_route.odb FORCE
-	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_vt.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_ECO_STAMPS)/6_route.sig \
+	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_vt.tcl $(TOP_SCRIPTS)/vt_swap.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_ECO_STAMPS)/6_route.sig \
 		--env TOP_ECO_VT_MARGIN
 
 $(TOP_ECO_DIR)/reports/eco_vt_swaps.txt: $(TOP_ECO_STAMPS)/6_vt.sig

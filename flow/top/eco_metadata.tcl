@@ -54,6 +54,23 @@ set touched_nets [dict create]
 proc touch {net} { dict set ::touched_nets [$net getName] 1 }
 proc is_turn {inst} { string match {md[0-7]_turn_*} [$inst getName] }
 
+# A buffer goes, and its loads join its input's net, which is returned.
+proc bypass_buffer {buffer} {
+    set upstream [[$buffer findITerm A] getNet]
+    set downstream [[$buffer findITerm Y] getNet]
+    foreach load [$downstream getITerms] {
+        if {[$load getInst] eq $buffer} continue
+        set kept [[$load getInst] isDoNotTouch]
+        [$load getInst] setDoNotTouch 0
+        $load disconnect
+        $load connect $upstream
+        [$load getInst] setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $downstream
+    return $upstream
+}
+
 # The base's hold, slew and timing buffers on an md input served its short run from the
 # mouth. Every link whose ECO run needs a repeater is long enough without them: on link 7
 # they took 157 ps (run e08).
@@ -81,17 +98,7 @@ foreach name $metadata {
                 }]
                 if {![llength $turns]} break
                 foreach turn $turns {
-                    set next [[$turn findITerm Y] getNet]
-                    foreach load [$next getITerms] {
-                        if {[$load getInst] eq $turn} continue
-                        set kept [[$load getInst] isDoNotTouch]
-                        [$load getInst] setDoNotTouch 0
-                        $load disconnect
-                        $load connect $net
-                        [$load getInst] setDoNotTouch $kept
-                    }
-                    odb::dbInst_destroy $turn
-                    odb::dbNet_destroy $next
+                    bypass_buffer $turn
                     incr removed
                 }
             }
@@ -140,19 +147,7 @@ foreach inst $stage_registers {
             if {[$term isOutputSignal]} { set driver [$term getInst] }
         }
         if {$driver eq "" || ![regexp {^hold\d+$} [$driver getName]] || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-        set upstream [[$driver findITerm A] getNet]
-        set downstream [[$driver findITerm Y] getNet]
-        foreach load [$downstream getITerms] {
-            if {[$load getInst] eq $driver} continue
-            set kept [[$load getInst] isDoNotTouch]
-            [$load getInst] setDoNotTouch 0
-            $load disconnect
-            $load connect $upstream
-            [$load getInst] setDoNotTouch $kept
-        }
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $downstream
-        touch $upstream
+        touch [bypass_buffer $driver]
         incr stripped
     }
 }
