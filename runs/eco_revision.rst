@@ -178,8 +178,8 @@ Run e18
 
 A stage built for the long runs was tried on new bases in runs t48 to t58
 and taken back (record ``t48_md_stage_trial``). What it taught went into the
-ECO stage on the base of t47, as run e18 (commit 163d389, but for a variable's
-name):
+ECO stage on the base of t47, as run e18 (commit 163d389; commit 9ebf128 rebuilds its DEF, netlist
+and GDS byte for byte):
 
 - The base's hold, slew and timing buffers come off the md inputs of links 2
   to 7 (2,056 with the turn repeaters), and the hold buffers in front of
