@@ -83,3 +83,9 @@ min = 400.0
 [[goal]]
 figure = "bench_max_head_latency_cycles"
 max = 9.0
+
+# outline at RTL freeze: eight slices at 46% utilization in one column, 12 um channels
+# and strips
+[[goal]]
+figure = "die_area_um2"
+max = 191500.0

@@ -25,3 +25,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# outline at RTL freeze: the core that 46% utilization at placement, scan flops and
+# macros counted, gives the slice's measured cell area, with the die's margins
+[[goal]]
+figure = "die_area_um2"
+max = 18700.0
