@@ -51,10 +51,11 @@ $(SLICE_NETLIST): $(SLICE_STAMPS)/synth.sig
 slice-synth: $(SLICE_NETLIST)
 
 # floorplan
-# The core holds the scan-swapped cells of the first synthesis (6,631 um2)
-# at 46% of the area left by the macros and their halos (2,447 um2), at
-# about 2:1, on whole rows and sites.
-export SLICE_CORE_WIDTH := 183.654
+# The core holds the placed cells with their scan flops (6,049 um2 in run
+# s10) and the eight macros (1,873 um2) at the specification's 46%, on whole
+# rows and sites. The height is kept from the first outline, so the column
+# does not grow.
+export SLICE_CORE_WIDTH := 187.596
 export SLICE_CORE_HEIGHT := 91.8
 export SLICE_CORE_MARGIN := 1.08
 export SLICE_LANE_GAP := 9.18
@@ -170,9 +171,24 @@ slice-checks: $(SLICE_DIR)/3_3_place.odb
 		--master fakeregfile_64x64 --count 8
 	$(PYTHON) flow/checks/check_power.py $(SLICE_DIR)/reports/power_grid.txt $(SLICE_DIR)/3_3_place.def
 	$(PYTHON) flow/checks/check_targets.py --def $(SLICE_DIR)/3_3_place.def --netlist $(SLICE_DIR)/3_3_place.v \
-		--summary $(SLICE_DIR)/reports/place_summary.txt --lef $(MACRO_LEFS) --utilization 0.46 \
+		--summary $(SLICE_DIR)/reports/place_summary.txt --lef $(MACRO_LEFS) --utilization 0.46 --tolerance 0.01 \
 		--halo $(SLICE_MACRO_HALO) --chains $(SLICE_SCAN_CHAINS) --exclude '$(SLICE_SCAN_EXCLUDE)' \
 		--min-layer $(SLICE_MIN_LAYER) --max-layer $(SLICE_MAX_LAYER)
+
+# The case takes the placed slice with the summary of the plan's first outline
+# (156 x 77 um core), which the one-point check must reject.
+.PHONY: slice-target-cases
+slice-target-cases: $(SLICE_DIR)/3_3_place.odb
+	status=0; \
+	for case in tests/cases/slice_utilization_*/; do \
+		result=$$($(PYTHON) flow/checks/check_targets.py --def $(SLICE_DIR)/3_3_place.def --netlist $(SLICE_DIR)/3_3_place.v \
+			--summary $$case/place_summary.txt --lef $(MACRO_LEFS) --utilization 0.46 --tolerance 0.01 \
+			--halo $(SLICE_MACRO_HALO) --chains $(SLICE_SCAN_CHAINS) --exclude '$(SLICE_SCAN_EXCLUDE)' \
+			--min-layer $(SLICE_MIN_LAYER) --max-layer $(SLICE_MAX_LAYER) 2>&1 || true); \
+		if echo "$$result" | grep -q '^FAIL' && echo "$$result" | grep -qF -f $$case/expected.txt; then echo "ok $$case"; \
+		else echo "FAIL $$case: $$result"; status=1; fi; \
+	done; \
+	exit $$status
 
 # equivalence of the synthesized and the placed, scan-stitched netlists with the RTL
 .PHONY: eqcheck-slice eqcheck-slice-synth eqcheck-slice-final

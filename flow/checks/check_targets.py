@@ -126,7 +126,8 @@ def check():
 
     # utilization
     summary = read_key_values(options.summary, {key: True for key in (
-        "wns_ps", "tns_ps", "cell_area_um2", "core_area_um2", "macro_halo_area_um2", "utilization", "instances")})
+        "wns_ps", "tns_ps", "cell_area_um2", "core_area_um2", "macro_area_um2", "macro_halo_area_um2", "utilization",
+        "instances")})
     utilization = float(summary["utilization"][0][0])
     if abs(utilization - options.utilization) > options.tolerance:
         problems.append(f"utilization {utilization:.3f}, target {options.utilization} within {options.tolerance}")

@@ -18,18 +18,20 @@ check_placement -verbose
 estimate_parasitics -placement
 
 # reports
-# Utilization counts standard cells and taps over the core less the
-# macros and their halos, the same way the outline was sized.
+# Utilization is the specification's: standard cells, taps and macros over
+# the core.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set halo $::env(SLICE_MACRO_HALO)
 set cell_area 0.0
+set macro_area 0.0
 set blocked_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set width [expr {[$master getWidth] / double($dbu)}]
     set height [expr {[$master getHeight] / double($dbu)}]
     if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $width * $height}]
         set blocked_area [expr {$blocked_area + ($width + 2 * $halo) * ($height + $halo)}]
     } else {
         set cell_area [expr {$cell_area + $width * $height}]
@@ -43,8 +45,9 @@ puts $summary "wns_ps [format %.1f [worst_slack -max]]"
 puts $summary "tns_ps [format %.1f [total_negative_slack -max]]"
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
 puts $summary "core_area_um2 [format %.1f $core_area]"
+puts $summary "macro_area_um2 [format %.1f $macro_area]"
 puts $summary "macro_halo_area_um2 [format %.1f $blocked_area]"
-puts $summary "utilization [format %.4f [expr {$cell_area / ($core_area - $blocked_area)}]]"
+puts $summary "utilization [format %.4f [expr {($cell_area + $macro_area) / $core_area}]]"
 puts $summary "instances [llength [$block getInsts]]"
 close $summary
 
