@@ -94,8 +94,51 @@ top-checks-eco: $(TOP_ECO_DIR)/6_final.def
 	$(PYTHON) flow/checks/top_floorplan.py $(TOP_ECO_DIR)/6_final.def --lef $(SLICE_LEF) --metadata-edge south \
 		--routed $(TOP_ECO_DIR)/6_final.def --channels '$(TOP_CHANNEL_UM)' --max-channel-um $(TOP_MAX_CHANNEL_UM)
 
+# Packet ports at 50% in func
+# Sign-off holds them only to the 40% of the locked limits, whose entries bind ahead of the
+# ECO's own, so the ECO's constraints are checked here as the timer reads them on the top's
+# netlist: 470.5 ps of the 941 ps period on every packet port of the eight links.
+TOP_ECO_PACKET_DELAY_PS := 470.5
+TOP_ECO_BUDGET_SDC ?= $(TOP_ECO_SDC)
+TOP_ECO_BUDGET_DIR ?= $(TOP_ECO_DIR)/packet_budgets
+
+# $(call port_delays,SDC,OUT_DIR)
+# A session that stops leaves its files missing or cut short, and the judge fails on them.
+define port_delays
+rm -rf $(2)
+mkdir -p $(2)
+PORT_DELAYS_LIBS="$(LAYOUT_LIBS_SS) $(SLICE_LIB)" PORT_DELAYS_NETLIST=$(TOP_NETLIST) PORT_DELAYS_TOP=$(TOP) \
+	PORT_DELAYS_MODE=func PORT_DELAYS_SDC=$(1) PORT_DELAYS_OUT=$(2) \
+	$(call layout,flow/checks/port_delays.tcl,$(2)/session.log) > /dev/null || true
+endef
+
+# $(call packet_budgets,DIR)
+packet_budgets = $(PYTHON) flow/checks/packet_budgets.py $(1)/resolved.sdc $(1)/ports.txt --clock clk_core \
+	--max-delay-ps $(TOP_ECO_PACKET_DELAY_PS) --links 8
+
+.PHONY: top-eco-packet-budgets
+top-eco-packet-budgets: $(TOP_ECO_BUDGET_SDC) $(TOP_NETLIST)
+	$(call port_delays,$(TOP_ECO_BUDGET_SDC),$(TOP_ECO_BUDGET_DIR))
+	$(call packet_budgets,$(TOP_ECO_BUDGET_DIR))
+
+# Each case must fail with the text of its expected.txt. The base case runs the base's
+# constraints (40%) through the same session, and the others hold hand-made session files.
+PACKET_BUDGET_CASES := $(BUILD)/cases
+.PHONY: top-eco-packet-budget-cases
+top-eco-packet-budget-cases: $(TOP_NETLIST)
+	$(call port_delays,$(TOP_SDC),$(PACKET_BUDGET_CASES)/packet_budgets_base)
+	status=0; \
+	for case in tests/cases/packet_budgets_*; do \
+		name=$$(basename $$case); files=$$case; \
+		test -f $$case/ports.txt || files=$(PACKET_BUDGET_CASES)/$$name; \
+		result=$$($(call packet_budgets,$$files) 2>&1 || true); \
+		if echo "$$result" | grep -qF -f $$case/expected.txt; then echo "ok $$name: $$(echo "$$result" | head -3)"; \
+		else echo "FAIL $$name: $$result"; status=1; fi; \
+	done; \
+	exit $$status
+
 # sign-off of the ECO revision against the base's limits
 .PHONY: signoff-top-eco
-signoff-top-eco: top-eco top-eco-gds top-checks-eco signoff-slice-eco
+signoff-top-eco: top-eco top-eco-gds top-checks-eco top-eco-packet-budgets signoff-slice-eco
 	$(PYTHON) flow/top/power_sources.py --check $(TOP_DIR)/power_sources.toml signoff/$(TOP)_eco.toml
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff/$(TOP)_eco -j $(CI_CORES)
