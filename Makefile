@@ -50,5 +50,5 @@ include flow/scan.mk
 .PHONY: ci-flow
 ci-flow: slice-place
 	$(MAKE) slice-checks
-	$(MAKE) eqcheck-slice
+	$(MAKE) equivalence-slice
 -include flow/ci.mk

@@ -175,14 +175,14 @@ slice-checks: $(SLICE_DIR)/3_3_place.odb
 		--min-layer $(SLICE_MIN_LAYER) --max-layer $(SLICE_MAX_LAYER)
 
 # equivalence of the synthesized and the placed, scan-stitched netlists with the RTL
-.PHONY: eqcheck-slice eqcheck-slice-synth eqcheck-slice-final
-eqcheck-slice: $(SLICE_DIR)/3_3_place.odb
+.PHONY: equivalence-slice equivalence-slice-synth equivalence-slice-final
+equivalence-slice: $(SLICE_DIR)/3_3_place.odb
 	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BLACKBOXES),$(SLICE_DIR)/3_3_place.v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/equiv_place,clk_core,scan_en:0,scan_out)
 
-eqcheck-slice-synth: $(SLICE_NETLIST)
+equivalence-slice-synth: $(SLICE_NETLIST)
 	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BLACKBOXES),$(SLICE_NETLIST),$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/equiv_synth,clk_core,scan_en:0,scan_out)
 
-eqcheck-slice-final: $(SLICE_DIR)/6_final.v
+equivalence-slice-final: $(SLICE_DIR)/6_final.v
 	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BLACKBOXES),$(SLICE_DIR)/6_final.v,$(SLICE_DIR)/synth/stages,$(SLICE_DIR)/equiv_final,clk_core,scan_en:0,scan_out)
 
 # abstracts

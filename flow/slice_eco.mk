@@ -88,8 +88,8 @@ slice-eco-abstract: $(SLICE_ECO_VIEWS)/$(SLICE).lef $(SLICE_ECO_VIEWS)/$(SLICE)_
 	$(SLICE_ECO_VIEWS)/$(SLICE)_FF.lib
 
 # equivalence of the ECO netlist with the RTL
-.PHONY: eqcheck-slice-eco
-eqcheck-slice-eco: $(SLICE_ECO_DIR)/6_final.v
+.PHONY: equivalence-slice-eco
+equivalence-slice-eco: $(SLICE_ECO_DIR)/6_final.v
 	$(call equivalence,$(SLICE),$(SLICE_RTL),$(SLICE_BLACKBOXES),$(SLICE_ECO_DIR)/6_final.v,$(SLICE_DIR)/synth/stages,$(SLICE_ECO_DIR)/equiv,clk_core,scan_en:0,scan_out)
 
 # sign-off of the ECO revision against the base's limits
