@@ -8,9 +8,9 @@ import re
 from deflib import CheckFailed, fail, read_key_values, run
 
 KEYS = {
-    "corner": True, "netlist": True, "slices": True, "instances": True, "unlinked": True, "spef": True,
-    "annotation": True, "setup_slack_ps": True, "hold_slack_ps": True, "boundary": True, "clock_pins": True,
-    "other_clock_pins": True, "skew_ps": True, "slice_clock": True, "slice_clock_spread_ps": True,
+    "corner": True, "netlist": True, "constraints": True, "slices": True, "instances": True, "unlinked": True,
+    "spef": True, "annotation": True, "setup_slack_ps": True, "hold_slack_ps": True, "boundary": True,
+    "clock_pins": True, "other_clock_pins": True, "skew_ps": True, "slice_clock": True, "slice_clock_spread_ps": True,
     "run_time_s": True, "peak_memory_mb": True, "end": True,
 }
 
@@ -63,6 +63,9 @@ def judge_corner(corner, report, options, notes):
     for level, path in (("top", options.top_netlist), ("slice", options.slice_netlist)):
         if netlists.get(level) != path:
             findings.append(f"{corner}: {level} netlist read was {netlists.get(level)}, not {path}")
+    constraints = " ".join(single(values, "constraints"))
+    if constraints != options.sdc:
+        findings.append(f"{corner}: constraints read were {constraints}, not {options.sdc}")
     slices = [f"u_slice_{index}" for index in range(options.slices)]
     count, linked, *names = single(values, "slices")
     if int(count) != options.slices or int(linked) != options.slices or names != slices:
@@ -176,6 +179,8 @@ def main():
     parser.add_argument("--top-spef", required=True)
     parser.add_argument("--slice-netlist", required=True)
     parser.add_argument("--slice-spef", required=True)
+    parser.add_argument("--sdc", required=True, help="the top's constraints")
+    parser.add_argument("--revision", default="base", help="name of the revision in the printed result")
     parser.add_argument("--inputs", nargs="*", default=[], help="other files that the sessions read")
     parser.add_argument("--top", default="arouca_int")
     parser.add_argument("--slice", default="int_slice")
@@ -187,7 +192,8 @@ def main():
     options = parser.parse_args()
 
     findings, notes = [], []
-    inputs = [options.top_netlist, options.top_spef, options.slice_netlist, options.slice_spef] + options.inputs
+    notes.append(f"{options.revision}: top {options.top_netlist}, slices {options.slice_netlist}, constraints {options.sdc}")
+    inputs = [options.top_netlist, options.top_spef, options.slice_netlist, options.slice_spef, options.sdc] + options.inputs
     for path in inputs:
         if not os.path.isfile(path):
             findings.append(f"missing input {path}")

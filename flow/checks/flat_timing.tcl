@@ -62,6 +62,7 @@ set ::SCAN_EN_FREE 0
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+puts $summary "constraints $::env(FLAT_SDC)"
 
 # A load that the constraints set after the parasitics is timed wrongly until they are read
 # again, and the port budgets need the parasitics before the constraints, so they are read twice.
