@@ -34,14 +34,17 @@ doc-images:
 # every level from a clean checkout to GDS, then sign-off and the project's
 # own checks
 .PHONY: signoff signoff-slice signoff-top signoff-own
-signoff: signoff-slice signoff-top signoff-slice-eco signoff-top-eco signoff-own
+signoff: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
+	$(MAKE) signoff-own
 
 # own checks of the whole block: four-state reset simulation, scan shift
 # through every top chain, flat timing with skew, the static drop of both
 # levels, SLVT share per level and for the block (eight slices and the top),
-# and the top's floorplan with its channel widths. Each runs, and the target
-# fails at the end if any of them failed.
-OWN_CHECKS := reset-xcheck top-scan-sim flat-timing block-ir slvt-share top-checks
+# and the top's floorplan with its channel widths. The ECO revision is held
+# to the same targets on its own databases and sign-off runs. Each runs, and
+# the target fails at the end if any of them failed.
+OWN_CHECKS := reset-xcheck top-scan-sim flat-timing block-ir slvt-share top-checks \
+	top-scan-sim-eco flat-timing-eco block-ir-eco slvt-share-eco top-checks-eco
 
 signoff-own:
 	status=0; \
@@ -50,9 +53,15 @@ signoff-own:
 	done; \
 	exit $$status
 
-.PHONY: slvt-share
+# SLVT share, each slice netlist counted eight times for the block
+SLVT_NETLISTS ?= $(SLICE)=$(SLICE_DIR)/6_final.v:8 $(TOP)=$(TOP_DIR)/6_final.v
+
+.PHONY: slvt-share slvt-share-eco
 slvt-share:
-	$(PYTHON) flow/checks/slvt_share.py int_slice=$(SLICE_DIR)/6_final.v:8 arouca_int=$(TOP_DIR)/6_final.v
+	$(PYTHON) flow/checks/slvt_share.py $(SLVT_NETLISTS)
+
+slvt-share-eco:
+	$(MAKE) slvt-share SLVT_NETLISTS="$(SLICE)_eco=$(SLICE_ECO_DIR)/6_final.v:8 $(TOP)_eco=$(TOP_ECO_DIR)/6_final.v"
 
 signoff-slice: slice-gds slice-abstract slice-checks
 	$(MAKE) slice-scan-sim
