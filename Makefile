@@ -45,6 +45,7 @@ include flow/slice_eco.mk
 -include flow/top_eco.mk
 include flow/flat.mk
 include flow/scan.mk
+include flow/handoff.mk
 
 # CI: the slice through placement with its checks, then equivalence of its last netlist
 .PHONY: ci-flow

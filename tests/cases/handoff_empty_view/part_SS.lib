@@ -1,0 +1,2 @@
+library (part_SS) {
+}
