@@ -64,6 +64,30 @@ foreach port [get_ports *] {
     }
 }
 set_io_pin_constraint -pin_names $north_ports -region top:*
+
+# Metadata pins
+# The top runs every metadata bit over the slices in a column of its own, with the eight
+# links' columns interleaved across the width from 40 um to 8 um short of the east edge.
+# Each md pin stands in the middle of its bit's eight columns, so that the top's stage
+# registers and repeaters sit right above it. The ready pin takes column 0, valid
+# column 2 and data bit b column b - 13; bits 15 to 0 are constant and go anywhere.
+set column_west 40.0
+set column_pitch [expr {($die_width - $column_west - 8.0) / (8 * 179)}]
+foreach port [get_ports md_*] {
+    set name [get_name $port]
+    if {[regexp {^md_data\[(\d+)\]$} $name -> bit]} {
+        if {$bit < 16} continue
+        set column [expr {$bit - 13}]
+    } elseif {$name eq "md_valid"} {
+        set column 2
+    } elseif {$name eq "md_ready"} {
+        set column 0
+    } else {
+        error "unexpected metadata port $name"
+    }
+    set x [expr {$column_west + ($column * 8 + 4) * $column_pitch}]
+    place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
+}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner_gap -min_distance 2 -min_distance_in_tracks
 
 # taps and row keep-out around the macros
