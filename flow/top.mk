@@ -75,11 +75,9 @@ endef
 # Channel widths in um, S and 0 to 7 from south to north. Channel 7 is measured from slice 7
 # to the die's edge.
 export TOP_CHANNEL_UM := 10 12 12 12 12 12 12 12 12
-# The channel of each link's metadata stage, links 0 to 7. The stages of links 2n and 2n + 1
-# share channel n, two channels south of their pins' mouth, so that every stage lies within
-# about 430 um of the south edge, where the ECO revision brings the md pins, every base run
-# from the mouth crosses exactly two slices, and no channel holds more than two stages.
-export TOP_MD_STAGE_CHANNELS := 0 0 1 1 2 2 3 3
+# The channel of each link's metadata stage, links 0 to 7. Link 7's stage sits in channel 6,
+# since the north channel holds the global units.
+export TOP_MD_STAGE_CHANNELS := 0 1 2 3 4 5 6 6
 # The specification allows channels of at most 12 um, the end bands included.
 TOP_MAX_CHANNEL_UM := 12
 $(TOP_STAMPS)/1_floorplan.sig: $(TOP_NETLIST) FORCE
@@ -104,12 +102,9 @@ $(eval $(call top_stage,2_pdn,pdn,1_floorplan))
 # Port buffers and repeaters of the metadata runs. Their legs over a slice are RC bound, and
 # on the wires of run t24 BUFx16f took 34 ps off link 6 against BUFx8 (BUFx24: 12 ps).
 export TOP_SPINE_REPEATER := BUFx16f_ASAP7_75t_R
-# The metadata runs take the SLVT version. Link 4's run from its pins at channel 4 to its
-# stage in channel 0 and back, about 424 um each way, has no room for the RVT one's delay.
-export TOP_MD_REPEATER := BUFx16f_ASAP7_75t_SL
-$(eval $(call top_stage,3_place,place,2_pdn,TOP_SPINE_REPEATER TOP_MD_REPEATER TOP_MD_STAGE_CHANNELS,,$(TOP_SCRIPTS)/scan_stitch.tcl))
+$(eval $(call top_stage,3_place,place,2_pdn,TOP_SPINE_REPEATER TOP_MD_STAGE_CHANNELS,,$(TOP_SCRIPTS)/scan_stitch.tcl))
 $(eval $(call top_stage,3_cts,cts,3_place,TOP_CLOCK_ROOT TOP_CLOCK_BUFFERS TOP_CLOCK_MAX_SKEW TOP_SETUP_MARGIN \
-	TOP_HOLD_MARGIN TOP_STAGE_EARLY_PS TOP_STAGE_LATE_PS TOP_STAGE_SKEW_CELLS,$(TOP_BOTH_CORNERS),tools/hooks/top_cts_options.tcl $(TOP_SCRIPTS)/stage_skew.tcl))
+	TOP_HOLD_MARGIN,$(TOP_BOTH_CORNERS),tools/hooks/top_cts_options.tcl))
 # Setup is not repaired on global-route parasitics. There the runs over the slices read
 # two to three times the wire of their routes, and repair strung small cells along them
 # (10,000 to 12,000 cells, run t07); the last setup misses are repaired on the routed top.
@@ -134,21 +129,17 @@ export TOP_ROUTED_SETUP_MARGIN := 30
 export TOP_SKEW_BUFFER := BUFx8_ASAP7_75t_R
 export TOP_SLICE_CLOCK_STEP_PS := 28
 export TOP_SLICE_CLOCK_SPREAD_PS := 10
-# How far ahead of the mean clock arrival each link's stage registers may be clocked, links
-# 0 to 7, and how far after it any of them. The first leaves the longer of the link's two
-# runs about 40 ps in hand at SS: that is the base's run for every link, 212 um from its
-# mouth plus a turn of up to 178 um, about 300 to 325 ps. The last keeps the stages near
-# the top's mean, since they hold over half of the top's registers and the mean follows
-# them. Sign-off's port skew is measured against the port registers' own mean.
-export TOP_STAGE_EARLY_PS := 50 50 50 50 50 50 50 50
-export TOP_STAGE_LATE_PS := 40
+# Inputs of a stage that read under this in the routed repair's session get useful skew.
+# That session reads them about 40 ps worse than sign-off (run t34), and the last of them
+# are left to repair and the ECO stage.
+export TOP_STAGE_SKEW_TARGET_PS := 0
 export TOP_SLICE_CLOCK_DELAY_CELLS := BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx10_ASAP7_75t_R \
 	BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_R
 # A stage's leaf nets have about 20 registers. BUFx2 gave them 100 ps of slew at SS and
 # 60.6 ps at TT, over sign-off's 60 ps (run t36), and BUFx3 66.5 ps at SS.
 export TOP_STAGE_SKEW_CELLS := $(filter-out BUFx2_ASAP7_75t_R,$(TOP_SLICE_CLOCK_DELAY_CELLS))
 $(eval $(call top_stage,5_repair,route_repair,5_route,TOP_CLOCK_MAX_SKEW TOP_ROUTED_SETUP_MARGIN TOP_REPAIR_ROUNDS \
-	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_EARLY_PS TOP_STAGE_LATE_PS TOP_SLICE_CLOCK_DELAY_CELLS TOP_STAGE_SKEW_CELLS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl $(TOP_SCRIPTS)/stage_skew.tcl tools/hooks/top_route_options.tcl \
+	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_SKEW_TARGET_PS TOP_SLICE_CLOCK_DELAY_CELLS TOP_STAGE_SKEW_CELLS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
 	tools/hooks/top_clock_repair.tcl))
 # The last setup misses go to lower threshold voltage in place, judged at SS alone and with
 # the gap between the router's timing and sign-off's kept in hand. The gap was 17.6 to

@@ -148,9 +148,7 @@ what = "unread_input"
 names = ["reg_wdata"]
 reason = "the slice's registers are counters, which any write clears whatever its data"
 
-# The outline measured at RTL freeze (185.814 x 93.960 um) was widened to 189.756 x 93.960 um,
-# which holds the placed cells and macros at the specification's 46% with the same height.
-# It bounds every later layout.
+# RTL freeze: the measured outline, 185.814 x 93.960 um, bounds every later layout
 [[goal]]
 figure = "die_area_um2"
-max = 17829.5
+max = 17459.1

@@ -64,31 +64,6 @@ foreach port [get_ports *] {
     }
 }
 set_io_pin_constraint -pin_names $north_ports -region top:*
-
-# Metadata pins
-# The top runs every metadata bit over the slices on M7 tracks of its own: each bit has a
-# group of 12 tracks, from 46 um east of the slice's west edge, which the top shares out
-# among the links' runs. Each md pin stands in the middle of its bit's group, so that the
-# top's stage registers and repeaters sit right above it. The ready pin takes group 0,
-# valid group 2 and data bit b group b - 13; bits 15 to 0 are constant and go anywhere.
-set m7_pitch 0.064
-set m7_offset 0.016
-set first_track [expr {round((46.0 - $m7_offset) / $m7_pitch)}]
-foreach port [get_ports md_*] {
-    set name [get_name $port]
-    if {[regexp {^md_data\[(\d+)\]$} $name -> bit]} {
-        if {$bit < 16} continue
-        set group [expr {$bit - 13}]
-    } elseif {$name eq "md_valid"} {
-        set group 2
-    } elseif {$name eq "md_ready"} {
-        set group 0
-    } else {
-        error "unexpected metadata port $name"
-    }
-    set x [expr {$m7_offset + ($first_track + 12 * $group + 5.5) * $m7_pitch}]
-    place_pin -pin_name $name -layer M5 -location [list $x $die_height] -force_to_die_boundary
-}
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner_gap -min_distance 2 -min_distance_in_tracks
 
 # taps and row keep-out around the macros

@@ -80,9 +80,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [location [lindex $ordered end 2]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    # Setup repair replaced this buffer with two inverters on the 187.6 um core,
-    # and the chain then reached its port through no buffer of its own.
-    $buffer setDoNotTouch 1
 
     puts $report "chain $chain length [llength $ordered] first [[lindex $ordered 0 2] getName] last [[lindex $ordered end 2] getName]"
 }

@@ -51,7 +51,7 @@ proc write_report {name command} {
     close $channel
 }
 
-# One repeater on a net, driving the loads given, centred on x on the row below y
+# One repeater on a net, driving the loads given, placed on the row below y
 proc add_repeater {net loads x y name} {
     global block repeater_master row_height repeaters
     set repeater [odb::dbInst_create $block $repeater_master $name]
@@ -65,7 +65,7 @@ proc add_repeater {net loads x y name} {
         $load connect $output
         [$load getInst] setDoNotTouch $kept
     }
-    $repeater setLocation [expr {$x - [$repeater_master getWidth] / 2}] [expr {$y / $row_height * $row_height}]
+    $repeater setLocation $x [expr {$y / $row_height * $row_height}]
     $repeater setPlacementStatus PLACED
     lappend repeaters $repeater
     return $output

@@ -32,12 +32,6 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# The stages' input registers go on their delay cells before repair, so that repair and
-# the global route are judged on the clock that the ECO revision will inherit.
-source [file dirname [info script]]/stage_skew.tcl
-skew_stages cts_stage_skew.rpt
-estimate_parasitics -placement
 write_report cts_before_repair.rpt {
     report_clock_latency -include_internal_latency
     report_worst_slack -max

@@ -242,9 +242,8 @@ foreach name $metadata {
 # Repeaters on the way north
 # A repeater can stand only in a channel, and a step of two channel pitches (212 um) is the
 # longest that keeps the run's slew and delay in hand, so every input bit gets one in each
-# odd channel south of its stage's channel, and the links whose stage lies in channel
-# TOP_ECO_SPLIT_FROM or further north one more in channel 2 (below). Outputs get one in
-# every channel.
+# odd channel south of its stage's channel: 0, 0, 1, 1, 2, 2, 3 and 3 for links 0 to 7,
+# and one more on links 5 to 7 (below). Outputs get one in every channel.
 # The repeaters are SLVT, since the runs to channel 6 have no slack to spare (run e08).
 # On link 6's routed runs BUFx12f took 11 ps off the spine's BUFx16f, and BUFx24, BUFx10
 # and BUFx8 were 19 to 39 ps slower (run e17).
@@ -269,7 +268,7 @@ foreach name $metadata {
     set channels {}
     for {set channel 1} {$channel < $stage} {incr channel $step} { lappend channels $channel }
     # The longest links also get one in channel 2, which splits their step from channel 1
-    # to 3. Such a step took 178 ps in sign-off's timing of run e27, the worst of that run.
+    # to 3. That step took 178 ps in sign-off's timing of run e27, the worst of the run.
     if {$step == 2 && $stage >= $::env(TOP_ECO_SPLIT_FROM)} { set channels [lsort -integer [concat $channels 2]] }
     if {![llength $channels]} continue
     set pins [[$term getNet] getITerms]

@@ -122,16 +122,16 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance
 # Unit fences
 # Each channel's units are fenced into their channel, and the fences are taken off after
 # the first legal placement so that repair and tree buffers can use any free row.
-# Each metadata stage sits in the channel that TOP_MD_STAGE_CHANNELS gives its link. With
-# the stages of links 4 to 7 in channel 3, that channel held 58% of its area in cells at
-# 12 um and global route overflowed by 11,891 (run t37), so no channel takes more than two.
-# The units of the mouth channels (2 to 5) keep 44 um east of the strip, which the md port
+# Each metadata stage sits in the channel that TOP_MD_STAGE_CHANNELS gives its link, over
+# its slice's md pins or one slice south of them. With the stages of links 4 to 7 in
+# channel 3, that channel held 58% of its area in cells at 12 um and global route
+# overflowed by 11,891 (run t37).
+# The units of the mouth channels (2 to 5) keep 30 um east of the strip, which the md port
 # buffers and the runs leaving them fill. With the units there as well, detailed route left
 # 9 to 41 shorts at channel 2's west end (runs t43 and t45a), and none without them (t45b).
-# The metadata stages in channels 2 and 3 start at about 58 um (runs t59 to t66).
 set fence_names $channel_names
 foreach name $channel_names {
-    set west [expr {$name in {2 3 4 5} ? $slice_x + 44 * $dbu : $margin_x}]
+    set west [expr {$name in {2 3 4 5} ? $slice_x + 30 * $dbu : $margin_x}]
     set fence_box($name) [list $west $channel_low($name) [expr {$die_width - $margin_x}] $channel_high($name)]
 }
 set units {}

@@ -27,148 +27,13 @@ set metadata_buffers {}
 foreach term [$block getBTerms] {
     if {![regexp {^md(\d)_} [$term getName] -> link]} continue
     foreach pin [[$term getNet] getITerms] {
-        replace_cell [[$pin getInst] getName] $::env(TOP_MD_REPEATER)
+        replace_cell [[$pin getInst] getName] $::env(TOP_SPINE_REPEATER)
         lappend metadata_buffers [list [$pin getInst] $term $link]
     }
     set_dont_touch [[$term getNet] getName]
 }
 set_dont_touch $port_buffers
 puts "[llength $port_buffers] port buffers, [llength $metadata_buffers] of them on metadata pins"
-
-# Column geometry
-set slice_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    list [$inst getName] [$box yMin] [$box yMax]
-}]]
-set core [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-for {set n 0} {$n < 8} {incr n} {
-    set north [expr {$n < 7 ? [lindex $slice_boxes [expr {$n + 1}] 1] : [$core yMax]}]
-    set channel_middle($n) [expr {([lindex $slice_boxes $n 2] + $north) / 2}]
-    set channel_floor($n) [lindex $slice_boxes $n 2]
-}
-set slice_west [[[$block findInst u_slice_0] getBBox] xMin]
-set slice_east [[[$block findInst u_slice_0] getBBox] xMax]
-set strip_keepout [expr {8 * $dbu}]
-
-# Metadata tracks
-# Every metadata wire has an M7 track of its own over the slices. Each bit has a group of
-# 12 tracks, whose middle holds the slices' md pin for that bit. Link k's input takes
-# track k of every group in both revisions, so that whichever links cross a slice share its
-# tracks evenly. The runs up from the stages to their slices and the timestamp runs take
-# tracks whose inputs cross other slices: link 0's input track carries the timestamp over
-# slices 3 to 7, and the inputs of links 1 to 3 carry the runs up to slices 5, 7 and 6,
-# while tracks 8 and 9 take the rest. Groups 0 and 2 serve the ready and valid runs, the
-# link runs share group 1, and data bit b takes group b - 13.
-set m7_pitch [expr {round(0.064 * $dbu)}]
-set m7_offset [expr {round(0.016 * $dbu)}]
-set slice_master [[$block findInst u_slice_0] getMaster]
-set group_x [dict create]
-foreach mterm [$slice_master getMTerms] {
-    set name [$mterm getName]
-    if {[regexp {^md_data\[(\d+)\]$} $name -> bit]} {
-        if {$bit < 16} continue
-        set group [expr {$bit - 13}]
-    } elseif {$name eq "md_valid"} {
-        set group 2
-    } elseif {$name eq "md_ready"} {
-        set group 0
-    } else {
-        continue
-    }
-    set box [[lindex [$mterm getMPins] 0] getBBox]
-    set pin [expr {$slice_west + ([$box xMin] + [$box xMax]) / 2}]
-    set track [expr {round(double($pin - $m7_offset) / $m7_pitch - 5.5)}]
-    dict set group_x $group [expr {$m7_offset + $track * $m7_pitch}]
-}
-if {[dict size $group_x] != 178} { error "found [dict size $group_x] of the slice's 178 md pins" }
-dict set group_x 1 [expr {[dict get $group_x 0] + 12 * $m7_pitch}]
-set column_west [dict get $group_x 0]
-set column_east [expr {[dict get $group_x 178] + 12 * $m7_pitch}]
-# the track of each link's run up to its slice, links 1 to 7, and the slices it crosses:
-# 1 {1}, 2 {2}, 3 {2 3}, 4 {3 4}, 5 {3 4 5}, 6 {4 5 6}, 7 {4 5 6 7}
-set up_tracks {- 8 8 9 8 1 3 2}
-proc column_x {link column} {
-    global group_x m7_pitch
-    expr {[dict get $group_x $column] + $link * $m7_pitch}
-}
-proc up_x {link column} {
-    global group_x m7_pitch up_tracks
-    expr {[dict get $group_x $column] + [lindex $up_tracks $link] * $m7_pitch}
-}
-proc link_stage {link} { lindex $::env(TOP_MD_STAGE_CHANNELS) $link }
-proc stage_column {name} {
-    if {[regexp {\.(main|skid)_data_n\[(\d+)\]} $name -> kind bit]} { return [expr {$bit - 13}] }
-    if {[regexp {\.ready_q} $name]} { return 0 }
-    if {[regexp {\.link\$} $name]} { return 1 }
-    if {[regexp {\.(main|skid)_valid} $name]} { return 2 }
-    return ""
-}
-
-# Stage registers in their columns
-# Each stage's registers are placed over their columns in four rows near the channel's
-# south edge, where the slice pins are, before global placement, so that the logic of
-# each bit lands beside its register. The channel's second stage takes the next four
-# rows, and taps are stepped over.
-set taps_by_row [dict create]
-foreach inst [$block getInsts] {
-    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set stage_registers [dict create]
-foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {^gen_port\[(\d)\]\.u_md_stage\.} $name -> link]} continue
-    if {![[$inst getMaster] isSequential]} continue
-    set column [stage_column $name]
-    if {$column eq ""} { error "no column for the stage register $name" }
-    # The control flops drive the enables of all 352 data flops, so they stand in the
-    # middle of the stage, and their own runs jog there from columns 0 to 2. At the west
-    # end they crowded the mouth channels' turns (one gcell over at x 55 um, run t61).
-    if {$column < 3} { set column 89 }
-    dict lappend stage_registers $link [list $inst [column_x $link $column]]
-}
-set pinned {}
-for {set link 0} {$link < 8} {incr link} {
-    if {![dict exists $stage_registers $link]} { error "no registers found in link $link's stage" }
-    set channel [link_stage $link]
-    # the channel's first stage in rows 1 to 4, the second in rows 5 to 8
-    set earlier [llength [lsearch -all [lrange $::env(TOP_MD_STAGE_CHANNELS) 0 [expr {$link - 1}]] $channel]]
-    set first_row [expr {int(ceil(double($channel_floor($channel) + $dbu / 2) / $row_height)) + 1 + 4 * $earlier}]
-    set cursors {}
-    for {set row 0} {$row < 4} {incr row} { lappend cursors $column_west }
-    foreach entry [lsort -integer -index 1 [dict get $stage_registers $link]] {
-        lassign $entry inst want
-        set width [[$inst getMaster] getWidth]
-        set best_row 0
-        for {set row 1} {$row < 4} {incr row} {
-            if {[lindex $cursors $row] < [lindex $cursors $best_row]} { set best_row $row }
-        }
-        set y [expr {($first_row + $best_row) * $row_height}]
-        set x [expr {max($want - $width / 2, [lindex $cursors $best_row])}]
-        set x [expr {int(ceil(double($x) / $site_width)) * $site_width}]
-        set moved 1
-        while {$moved} {
-            set moved 0
-            foreach tap [expr {[dict exists $taps_by_row $y] ? [dict get $taps_by_row $y] : {}}] {
-                lassign $tap tap_west tap_east
-                if {$x < $tap_east && $x + $width > $tap_west} {
-                    set x [expr {int(ceil(double($tap_east) / $site_width)) * $site_width}]
-                    set moved 1
-                }
-            }
-        }
-        if {$x + $width > $column_east + $strip_keepout / 2} { error "link $link's registers overrun the channel" }
-        $inst setLocation $x $y
-        $inst setPlacementStatus FIRM
-        lappend pinned $inst
-        lset cursors $best_row [expr {$x + $width}]
-    }
-}
-puts "[llength $pinned] stage registers placed over their columns"
 
 # Global placement inside the fences
 # The hook turns off repair against crosstalk for this and every later step. Without it
@@ -179,7 +44,6 @@ run_hook top_place
 global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
 source [file dirname [info script]]/scan_stitch.tcl
 detailed_placement
-foreach inst $pinned { $inst setPlacementStatus PLACED }
 
 # The fences have done their job once every unit is legal in its channel. Taking them off
 # lets repair buffers land in any free row, and the placed cells stay where they are.
@@ -192,15 +56,30 @@ foreach group [$block getGroups] {
 # Metadata spine
 # Each link's port buffers stand at their pins, which sit at the mouths of channels 2 to 5,
 # two links to a mouth. Every bit then gets a repeater where it turns from its pin's
-# channel onto M7, at its column, and one in each channel that it crosses on the way to
-# its stage. Runs over a slice can only be buffered in the channels, and repair on its
-# own puts small cells on them wherever rows happen to be free.
+# channel onto M7, straight over the cells that it serves in its stage, and one in each
+# channel that it crosses on the way to its stage. Runs over a
+# slice can only be buffered in the channels, and repair on its own puts small cells on
+# them wherever rows happen to be free.
+set slice_boxes [lsort -integer -index 1 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    list [$inst getName] [$box yMin] [$box yMax]
+}]]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+for {set n 0} {$n < 8} {incr n} {
+    set north [expr {$n < 7 ? [lindex $slice_boxes [expr {$n + 1}] 1] : [$core yMax]}]
+    set channel_middle($n) [expr {([lindex $slice_boxes $n 2] + $north) / 2}]
+}
 # Port buffers go into the mouth's channel just east of the strip, which the packet ports
 # already fill: 388 buffers in the strip at one mouth did not route (run t14).
 set port_buffer_inset [expr {4 * $dbu}]
+set slice_west [[[$block findInst u_slice_0] getBBox] xMin]
+set slice_east [[[$block findInst u_slice_0] getBBox] xMax]
+set strip_keepout [expr {8 * $dbu}]
 
 set db [ord::get_db]
-set repeater_master [$db findMaster $::env(TOP_MD_REPEATER)]
+set repeater_master [$db findMaster $::env(TOP_SPINE_REPEATER)]
 set repeaters {}
 proc mean_x {terms} {
     set xs [lmap term $terms { lindex [[$term getInst] getLocation] 0 }]
@@ -210,32 +89,17 @@ proc mean_x {terms} {
 # Repeater rows
 # Several kinds of run turn in one channel. In one row, legalizing moved repeaters up to
 # 8 um off their columns, and the detours broke the slew limit (run t18), so each kind
-# of metadata run takes two rows of its own, in the order in which the kinds come to the
-# channel, and its even and odd columns alternate between them: 179 BUFx16f in one row
-# would need 213 um. The timestamp runs keep rows of their own. The narrowest channel
-# has 36 rows.
-set fixed_lanes {ts_slices 8 ts_south -10}
-set free_lanes {-8 -6 -4 -2 0 2 4 6}
-set lanes [dict create]
-proc lane_y {channel kind {column 0}} {
-    global channel_middle fixed_lanes free_lanes lanes row_height
-    if {[dict exists $fixed_lanes $kind]} {
-        set offset [dict get $fixed_lanes $kind]
-    } else {
-        if {![dict exists $lanes $channel $kind]} {
-            set used [expr {[dict exists $lanes $channel] ? [dict size [dict get $lanes $channel]] : 0}]
-            if {$used >= [llength $free_lanes]} { error "channel $channel has no repeater rows left for $kind" }
-            dict set lanes $channel $kind [lindex $free_lanes $used]
-        }
-        set offset [expr {[dict get $lanes $channel $kind] + $column % 2}]
-    }
-    expr {$channel_middle($channel) + $offset * $row_height}
+# takes a row of its own, two rows apart. The narrowest channel has 36 rows.
+set lanes {md0_turn -6 md1_turn -4 md2_turn -6 md3_turn -4 md4_turn -6 md5_turn -4 md6_turn -2 md7_turn 0 ts_slices 8 ts_south -10}
+proc lane_y {channel kind} {
+    global channel_middle lanes row_height
+    expr {$channel_middle($channel) + [dict get $lanes $kind] * $row_height}
 }
 
 # channels from the pins' mouth to the stage, the mouth first
 proc link_channels {link} {
     set mouth [expr {2 + $link / 2}]
-    set stage [link_stage $link]
+    set stage [lindex $::env(TOP_MD_STAGE_CHANNELS) $link]
     set channels {}
     for {set channel $mouth} {$channel != $stage} {incr channel [expr {$stage < $mouth ? -1 : 1}]} {
         lappend channels $channel
@@ -243,103 +107,62 @@ proc link_channels {link} {
     return $channels
 }
 
-proc port_column {name} {
-    if {[regexp {^md\d_data\[(\d+)\]$} $name -> bit]} { return [expr {$bit - 13}] }
-    dict get {ready 0 link 1 valid 2} [lindex [split $name _] 1]
-}
-
-# The turn along the mouth's channel, up to 178 um, is driven by the port buffer alone.
-# A repeater halfway on the longer ones put about 240 cells into each mouth channel's
-# west half, where the turns of its two links already fill the horizontal tracks (global
-# route overflow there in runs t61 to t64).
+# A run along the mouth's channel longer than this gets a repeater halfway.
+set longest_turn_run [expr {round(80.0 * $dbu)}]
 foreach entry $metadata_buffers {
     lassign $entry buffer term link
     set pin_y [[[lindex [$term getBPins] 0] getBBox] yMin]
     $buffer setLocation [expr {$slice_west + $port_buffer_inset}] [expr {$pin_y / $row_height * $row_height}]
     $buffer setPlacementStatus PLACED
     set channels [link_channels $link]
-    set x [column_x $link [port_column [$term getName]]]
     if {[$term getIoType] eq "INPUT"} {
         set net [[$buffer findITerm Y] getNet]
         set loads [lmap other [$net getITerms] { if {[$other getInst] eq $buffer} continue; set other }]
-        if {![llength $loads]} continue
+        set x [mean_x $loads]
     } else {
         set net [[$buffer findITerm A] getNet]
         set loads [list [$buffer findITerm A]]
         set drivers [lmap other [$net getITerms] { if {[$other getInst] eq $buffer} continue; set other }]
+        set x [mean_x $drivers]
         set channels [lreverse $channels]
         # The stage's own cell drove the climb out of its channel through two small repair
         # buffers (md7_ready, -7.0 ps at SS, run t26), so an output starts with a repeater
         # beside its driver.
-        if {[llength $channels]} {
+        if {$x ne "" && [llength $channels]} {
             set driver_y [lindex [[[lindex $drivers 0] getInst] getLocation] 1]
             set net [add_repeater $net $loads $x $driver_y md${link}_out_[$buffer getId]]
         }
     }
+    if {$x eq "" || ![llength $channels]} continue
+    # Runs climb over the slices on M7, never in the strips, which the packet ports fill.
+    set x [expr {max($x, $slice_west + $strip_keepout)}]
+    set x [expr {min($x, $slice_east - $strip_keepout)}]
     set xs [lrepeat [llength $channels] $x]
-    set column [port_column [$term getName]]
+    set buffer_x [lindex [$buffer getLocation] 0]
+    if {$x - $buffer_x > $longest_turn_run} {
+        set mouth [lindex $channels [expr {[$term getIoType] eq "INPUT" ? 0 : [llength $channels] - 1}]]
+        set middle_x [expr {($buffer_x + $x) / 2}]
+        if {[$term getIoType] eq "INPUT"} {
+            set channels [linsert $channels 0 $mouth]
+            set xs [linsert $xs 0 $middle_x]
+        } else {
+            lappend channels $mouth
+            lappend xs $middle_x
+        }
+    }
     set index 0
     foreach channel $channels x $xs {
-        set net [add_repeater $net $loads $x [lane_y $channel md${link}_turn $column] md${link}_turn_[incr index]_[$buffer getId]]
+        set net [add_repeater $net $loads $x [lane_y $channel md${link}_turn] md${link}_turn_[incr index]_[$buffer getId]]
     }
 }
-
-# Runs from a stage up to its slice
-# The stages of links 1 to 7 sit one to four channels south of their slices' md pins,
-# which lie on each slice's north edge. Each bit starts with a repeater beside its
-# register and gets one in every channel that it crosses, one track east of the bit's
-# input column, from where the last one reaches straight up to its pin. The slice's ready
-# comes back the same way.
-set up_runs 0
-for {set link 0} {$link < 8} {incr link} {
-    set stage [link_stage $link]
-    if {$stage == $link} continue
-    set slice [$block findInst u_slice_$link]
-    foreach pin [$slice getITerms] {
-        set name [[$pin getMTerm] getName]
-        if {[regexp {^md_data\[(\d+)\]$} $name -> bit]} {
-            if {$bit < 16} continue
-            set column [expr {$bit - 13}]
-        } elseif {$name eq "md_valid"} {
-            set column 2
-        } elseif {$name eq "md_ready"} {
-            set column 0
-        } else {
-            continue
-        }
-        set net [$pin getNet]
-        if {$net eq "NULL"} { error "u_slice_$link/$name is not connected" }
-        set x [up_x $link $column]
-        set channels {}
-        for {set channel [expr {$stage + 1}]} {$channel < $link} {incr channel} { lappend channels $channel }
-        if {[$pin isInputSignal]} {
-            set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? $other : [continue]} }]
-            if {[llength $drivers] != 1} { error "u_slice_$link/$name has [llength $drivers] drivers" }
-            set driver_y [lindex [[[lindex $drivers 0] getInst] getLocation] 1]
-            set loads [list $pin]
-            set net [add_repeater $net $loads $x $driver_y md${link}_up_0_[$pin getId]]
-        } else {
-            set loads [lmap other [$net getITerms] { expr {$other ne $pin ? $other : [continue]} }]
-            set channels [lreverse $channels]
-        }
-        set index 0
-        foreach channel $channels {
-            set net [add_repeater $net $loads $x [lane_y $channel md${link}_up $column] md${link}_up_[incr index]_[$pin getId]]
-        }
-        incr up_runs
-    }
-}
-puts "$up_runs runs from the stages up to their slices"
-
-set repeater_master [$db findMaster $::env(TOP_SPINE_REPEATER)]
 
 # Timestamp run to channel 2
 # The timestamp and configuration registers in the north channel feed the spine's south
 # registers in channel 2, five slices down. Repair alone buffered that run with small
 # inverters (-29.6 ps at SS in sign-off, run t28), so each bit gets a repeater in the north
-# channel and in every channel that it crosses. The 112 runs take link 0's input track of
-# the eastern md track groups, in the order of their registers. Spread between the md runs
-# on no tracks of their own, they shared a link's track, whose inputs fell from -2.0 to
+# channel and in every channel that it crosses. The 112 runs are spread over x 112 to 187
+# um, in the order of their registers, east of the metadata runs over the slices. Spread
+# over x 70 to 190 um they shared a metadata link's column, whose inputs fell from -2.0 to
 # -37.9 ps (run t31).
 set south_flops {}
 set north_edge [lindex $slice_boxes 7 2]
@@ -354,12 +177,12 @@ foreach inst [$block getInsts] {
     if {$from_north} { lappend south_flops [list $inst [lindex [$inst getLocation] 0]] }
 }
 set south_flops [lsort -integer -index 1 $south_flops]
-if {[llength $south_flops] > 178} { error "[llength $south_flops] timestamp runs, more than the 178 groups of md tracks" }
-set first_group [expr {179 - [llength $south_flops]}]
+set spread_west [expr {$slice_west + round(100.0 * $dbu)}]
+set spread [expr {round(75.0 * $dbu)}]
 set index 0
 foreach entry $south_flops {
     set flop [lindex $entry 0]
-    set x [expr {[dict get $group_x [expr {$first_group + $index}]]}]
+    set x [expr {$spread_west + round(($index + 0.5) * $spread / [llength $south_flops])}]
     set net [[$flop findITerm D] getNet]
     set step 0
     foreach channel {7 6 5 4 3} {

@@ -39,7 +39,81 @@ write_report repair_before.rpt {
     report_checks -path_delay max -group_path_count 200 -format end
 }
 
-source [file dirname [info script]]/stage_skew.tcl
+# Useful skew at the metadata stages
+# A stage's inputs come from the md pins over up to three slices, and its outputs go on to
+# one slice. In run t32 link 6's inputs missed setup by 10.0 ps at sign-off, and link 4's by
+# 11.5 ps, while the runs from the same registers to the slices had over 150 ps to spare.
+# This session loads both corners, and its port budgets count from a register chosen for
+# both, so it reads the inputs about 40 ps worse than sign-off at SS (run t34). Each leaf
+# net of a stage's data registers whose inputs lie under TOP_STAGE_SKEW_TARGET_PS tries the delay
+# cells on those registers' clock pins alone. It keeps the one that adds the least delay
+# and still brings the inputs to TOP_STAGE_SKEW_TARGET_PS here, or else the one that leaves
+# the most slack on both sides, if it gains over 3 ps. In run t34 the largest on every
+# leaf (BUFx2, about 50 ps) broke hold in flat timing at SS by 6.5 ps, from link 5's pins
+# to its skid registers, since over the whole block the budgets count from an earlier
+# register.
+proc worst_pin_slack {pins} {
+    set worst Inf
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+proc stage_slacks {registers} {
+    list [worst_pin_slack [get_pins -of_objects $registers -filter "name == D"]] \
+        [worst_pin_slack [get_pins -of_objects $registers -filter "name == QN"]]
+}
+
+proc skew_stages {} {
+    if {![llength $::env(TOP_STAGE_SKEW_CELLS)]} { error "no delay cells for the stages' skew" }
+    set added 0
+    for {set link 0} {$link < 8} {incr link} {
+        set registers [get_cells -quiet [list gen_port\\\[$link\\\].u_md_stage.main_data_n* gen_port\\\[$link\\\].u_md_stage.skid_data_n*]]
+        if {![llength $registers]} { error "no data registers at link $link's stage" }
+        set leaves [dict create]
+        foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
+            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        foreach {net pins} $leaves {
+            set cells [get_cells -of_objects $pins]
+            lassign [stage_slacks $cells] input output
+            if {$input >= $::env(TOP_STAGE_SKEW_TARGET_PS)} continue
+            set best {}
+            set best_worst [expr {min($input, $output)}]
+            set least {}
+            set least_gain Inf
+            foreach cell $::env(TOP_STAGE_SKEW_CELLS) {
+                insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name md${link}_skew_trial -net_name md${link}_skew_trial
+                set trial [get_cells -quiet md${link}_skew_trial*]
+                if {[llength $trial] != 1} { error "no single trial buffer at link $link's stage" }
+                lassign [stage_slacks $cells] trial_input trial_output
+                remove_buffers [get_full_name $trial]
+                if {min($trial_input, $trial_output) > $best_worst + 3.0} {
+                    set best $cell
+                    set best_worst [expr {min($trial_input, $trial_output)}]
+                }
+                set gain [expr {$trial_input - $input}]
+                if {$trial_input >= $::env(TOP_STAGE_SKEW_TARGET_PS) && $trial_output >= $trial_input && $gain < $least_gain} {
+                    set least $cell
+                    set least_gain $gain
+                }
+            }
+            if {$least ne ""} { set best $least }
+            if {$best eq ""} {
+                puts [format "link %d leaf %s: input %.1f ps, output %.1f ps, no skew buffer" $link $net $input $output]
+                continue
+            }
+            insert_buffer -buffer_cell $best -load_pins $pins -buffer_name md${link}_skew -net_name md${link}_skew
+            lassign [stage_slacks $cells] new_input new_output
+            puts [format "link %d leaf %s: input %.1f to %.1f ps, output %.1f to %.1f ps, %s" \
+                $link $net $input $new_input $output $new_output $best]
+            incr added
+        }
+    }
+    puts "$added skew buffers at the metadata stages"
+}
 
 # Slice clock pins
 # The tree is balanced on estimated wires, and after routing and the tree's own repair the
@@ -191,7 +265,7 @@ for {set round 1} {$round <= $::env(TOP_REPAIR_ROUNDS)} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
         balance_slice_clocks
-        skew_stages repair_stage_skew.rpt
+        skew_stages
         release_slew_nets
     }
     repair_design
