@@ -12,7 +12,9 @@ reviewed again in the same way, against the requirements alone. Rows V1 to V6
 are that review's findings. A metadata stage built for the ECO's long runs was
 then tried and taken back (runs t48 to t58). Its review against the
 requirements, the specification and the stage's RTL found W6, which holds for
-the stage as built too.
+the stage as built too. A base with every stage within about 430 um of the
+south edge was then reviewed in the same way before it was built, twice: rows
+X1 to X3 on the first assignment, Y1 to Y4 on the second (runs t59 to t68).
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +345,71 @@ the stage as built too.
      - The ECO's sign-off.
      - Open after three attempts (run records t48 to t58 and the ECO
        revision)
+   * - X1
+     - Serious
+     - The change counted about 455 ps from an md pin to its stage register
+       and meant to get it by clocking the stages no earlier than the mean
+       less 20 ps. In run e28's sign-off the tree clocks link 6's register
+       only 17.0 ps ahead of the budget's reference pin without derates; the
+       rest of the 95 ps is the clock paths' 5% OCV and the 28 ps
+       uncertainty. The stages hold 2,848 of the top's 5,041 registers, so
+       the reference moves with them, and the base gives a register 392.5 to
+       408.7 ps. Sign-off's port skew allows 47.05 ps.
+     - Each leaf of a stage is held no earlier than a floor below the mean
+       and no later than 40 ps after it, with arrivals midway between early
+       and late as the mean counts them; runs are sized for 392.5 ps.
+     - Stage skew report of the new base; sign-off port skew.
+     - Trial layouts clocked every stage within 7 ps of the mean without
+       delay cells (run t64); no base was signed off
+   * - X2
+     - Moderate
+     - With links n and n + 4 in channel n, link 4's inputs run 424 um from
+       its pins at channel 4 to channel 0, and its ready flop's loop from
+       md4_valid to md4_ready needs about 897 ps against 848 ps.
+     - Links 2n and 2n + 1 in channel n: every base run crosses exactly two
+       slices, every ECO run at most four. md runs in SLVT.
+     - Placement of the new base.
+     - Placed WNS met from run t61 on
+   * - X3
+     - Minor
+     - The wider slice makes the die 183,352 um2, over the project's own
+       goal of 179,972.6 um2 (the locked limit allows 191,500 um2).
+     - Goal restated with the outline.
+     - Sign-off goals.
+     - Not needed: the wider slice was not kept
+   * - Y1
+     - Moderate
+     - The stage skew compared each leaf's late arrival with a mean that
+       counts midway arrivals, so the offsets read 28 to 30 ps late and the
+       floors were that much looser than written.
+     - Midway arrivals on both sides; floors from the longer of each link's
+       two runs (the base's, about 300 to 325 ps): 50 ps for every link.
+     - Stage skew report.
+     - Done in run t64
+   * - Y2
+     - Moderate
+     - Both stages of a channel were placed in the same four rows, 170% of
+       their length, and spread over 11 to 15 rows when legalized.
+     - The channel's second stage in rows 5 to 8.
+     - Placement of the new base.
+     - Done in run t64
+   * - Y3
+     - Moderate
+     - The 112 timestamp runs lay among the md tracks over slices 3 to 7,
+       about 84% of the tracks in that band over slice 4.
+     - The timestamp runs on link 0's input tracks, which cross only slices
+       1 and 2 in the base and slice 0 in the ECO.
+     - Detailed route of the new base.
+     - Done in run t67; the route did not converge (M7 shorts over slices 2
+       to 5)
+   * - Y4
+     - Minor
+     - The runs up to the slices stood one track from their input's column,
+       0.035 um from the next link's column.
+     - Track groups per bit, 12 tracks, with the runs up on tracks whose
+       inputs cross other slices.
+     - Detailed route of the new base.
+     - Done in run t67; the base was not kept (run record t59 to t68)
    * - W6
      - Minor
      - In the cycle in which a stage's reset is first asserted, ready is still

@@ -938,3 +938,157 @@ commit and was never committed; its record says what it changed.
      - 0
      - 5,985 (sign-off)
      - :doc:`eco_revision`
+   * - s11
+     - int_slice
+     - e3d9772
+     - Placement: core 187.596 x 91.8 um, 45.77% as the specification counts it; routed and abstracts written
+     - +43.0 (placed)
+     - 0
+     - -
+     - -
+     - -
+     - 6,009.7 (placed)
+     - :doc:`t59_stages_for_both_revisions`
+   * - s12
+     - int_slice
+     - 8aced7a
+     - Sign-off: s11 with the md pins over the top's per-bit columns; SIGNOFF PASS int_slice (not kept)
+     - +39.0 (sign-off)
+     - 0
+     - +8.2 (FF, sign-off)
+     - 0
+     - 0
+     - 6,637.3 (sign-off)
+     - :doc:`t59_stages_for_both_revisions`
+   * - s13
+     - int_slice
+     - cac2aa4
+     - Routed: md pins in 13-track groups, for the top's trials only
+     - +16.9 (flow)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - s14
+     - int_slice
+     - 777713e
+     - Routed: md pins in 12-track groups, for the top's trials only
+     - +20.0 (flow)
+     - 0
+     - -
+     - 0
+     - 0
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t59
+     - arouca_int
+     - e3d9772 (scratch)
+     - Global route: md stages of links n and n + 4 in channel n, registers over interleaved columns
+     - -204.7 (groute)
+     - -
+     - -
+     - 214
+     - -
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t60
+     - arouca_int
+     - e3d9772 (scratch)
+     - Global route: two repeater rows a kind, columns from 40 um
+     - -181.5 (groute)
+     - -
+     - -
+     - 152
+     - -
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t61
+     - arouca_int
+     - 8aced7a (scratch)
+     - Global route: slice s12, md runs in SLVT
+     - -107.4 (groute)
+     - -5,688.9
+     - +23.9 (SS)
+     - 59
+     - -
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t62
+     - arouca_int
+     - 8aced7a (scratch)
+     - Global route: stages of links 2n and 2n + 1 in channel n
+     - -165.7 (groute)
+     - -3,688.8
+     - +11.1 (SS)
+     - 4
+     - -
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t63
+     - arouca_int
+     - 8aced7a (scratch)
+     - Global route: stage control flops in the middle of the channel
+     - -142.5 (groute)
+     - -2,098.8
+     - +16.4 (SS)
+     - 52
+     - -
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t64
+     - arouca_int
+     - 8aced7a (scratch)
+     - Detailed route, stopped after 10 passes: midway stage skew, stages in rows of their own
+     - -163.8 (groute)
+     - -4,165.9
+     - +13.6 (SS)
+     - 47
+     - 4,214 to 6,789
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t65
+     - arouca_int
+     - 8aced7a (scratch)
+     - Detailed route probe, 4 passes: no repeater halfway along the turns or under the slice pins
+     - -54.4 (groute)
+     - -1,416.3
+     - -
+     - 123
+     - 29,117 (4 passes)
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t66
+     - arouca_int
+     - cac2aa4 (scratch)
+     - Global route: slice s13, 13-track groups
+     - -56.6 (groute)
+     - -616.9
+     - +28.4 (SS)
+     - 1,031
+     - -
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t67
+     - arouca_int
+     - 777713e
+     - Detailed route probe, 5 passes: slice s14, 12-track groups, mouth fences at 44 um
+     - -47.9 (groute)
+     - -160.6
+     - +11.0 (SS)
+     - 156
+     - 33,733 (5 passes)
+     - -
+     - :doc:`t59_stages_for_both_revisions`
+   * - t68
+     - arouca_int
+     - 777713e (scratch)
+     - Detailed route probe, 5 passes: t67 without crossing repeaters on the inputs
+     - -281.9 (groute)
+     - -81,441.5
+     - +17.5 (SS)
+     - 123
+     - 27,230 (5 passes)
+     - -
+     - :doc:`t59_stages_for_both_revisions`
