@@ -52,10 +52,21 @@ doc-images:
 		--resolution 1.28 --out doc/images/arouca_int_layout.png
 
 # every level from a clean checkout to GDS, then sign-off and the project's
-# own checks
+# own checks. Each part runs even where an earlier one failed, so that one
+# run gives every level's verdict, and the target fails at the end if any
+# part failed. top-eco is the ECO flow's own timing check, which stops while
+# the ECO revision misses timing; its database is signed off all the same.
+SIGNOFF_PARTS := signoff-slice signoff-top signoff-slice-eco top-eco signoff-top-eco
+
 .PHONY: signoff signoff-slice signoff-top signoff-own
-signoff: signoff-slice signoff-top signoff-slice-eco signoff-top-eco
-	$(MAKE) signoff-own
+signoff:
+	status=0; \
+	for part in $(SIGNOFF_PARTS) signoff-own; do \
+		echo "== $$part $$(date -u +%H:%M:%S)"; \
+		$(MAKE) $$part || { echo "FAIL $$part"; status=1; }; \
+	done; \
+	echo "== end $$(date -u +%H:%M:%S)"; \
+	exit $$status
 
 # own checks of the whole block: four-state reset simulation, scan shift
 # through every top chain, flat timing with skew, the static drop of both
@@ -87,7 +98,7 @@ signoff-slice: slice-gds slice-abstract slice-checks
 	$(MAKE) slice-scan-sim
 	$(SIGNOFF) run signoff/int_slice.toml --out $(BUILD)/signoff/int_slice -j $(CI_CORES)
 
-signoff-top: signoff-slice top-gds
+signoff-top: top-gds
 	$(PYTHON) flow/top/power_sources.py --check $(TOP_DIR)/power_sources.toml signoff/arouca_int.toml
 	$(SIGNOFF) run signoff/arouca_int.toml --out $(BUILD)/signoff/arouca_int -j $(CI_CORES)
 

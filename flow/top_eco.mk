@@ -139,6 +139,6 @@ top-eco-packet-budget-cases: $(TOP_NETLIST)
 
 # sign-off of the ECO revision against the base's limits
 .PHONY: signoff-top-eco
-signoff-top-eco: top-eco top-eco-gds top-eco-packet-budgets signoff-slice-eco
+signoff-top-eco: $(TOP_ECO_DIR)/6_final.def top-eco-gds top-eco-packet-budgets slice-eco-abstract
 	$(PYTHON) flow/top/power_sources.py --check $(TOP_DIR)/power_sources.toml signoff/$(TOP)_eco.toml
 	$(SIGNOFF) run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff/$(TOP)_eco -j $(CI_CORES)
