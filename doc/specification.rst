@@ -236,9 +236,13 @@ Slice
 
 The first synthesis gave about 33,000 cells per slice instead of 26,000
 (about 6,600 um2 of cells after scan and repair), so the core was sized again
-at 183.65 x 91.80 um (die 185.81 x 93.96 um), still about 2 to 1. Sign-off
-reads 50.5% utilization on the routed slice, counting macros and the cells
-that repair and the clock tree added after sizing.
+at 183.65 x 91.80 um (die 185.81 x 93.96 um), still about 2 to 1. The 46% is
+counted on the placed slice with its scan flops, standard cells and macros
+over the core: (6,048.6 + 1,872.6) / 16,859.4 um2 = 46.98% (run s10), inside
+the one point that the flow check allows. Sign-off reads 50.5% on the routed
+slice, with the cells that repair and the clock tree add. A core of 187.60 um
+(45.8% placed) signed off too but was not kept, because the top laid out for
+it did not route (runs t59 to t68).
 
 The macros stand in two rows of four in the middle third, against the north
 and south core edges, with their pins facing west toward the write and read
@@ -429,9 +433,19 @@ channel. Links 5 to 7 get one more repeater, in channel 2, and the hold
 repair on links 0 and 1 uses the kit's two slowest hold buffers, which takes
 367 instances instead of 645. That ECO reads -16.3 ps in the flow and
 -53.3 ps in sign-off, with 9 pins over the slew limit (run e28). The run of
-link 6 then takes about 445 ps from the pin to a register that the base's
-tree clocks about 95 ps early, and no more repeaters fit in the allowance,
-so the ECO revision is not signed off.
+link 6 then takes about 445 ps from the pin to its register, where the 45%
+budget, the uncertainty and 5% OCV on both clock paths leave about 393 ps.
+The base's tree clocks that register only 17 ps ahead of the reference
+register, so the rest of the 95 ps that the sign-off report shows is the
+clock paths' OCV and the uncertainty (design review X1). No more repeaters
+fit in the allowance, so the ECO revision is not signed off.
+
+A base with every stage within about 430 um of the south edge was tried
+(links 2n and 2n + 1 in channel n, runs t59 to t68). Its ECO runs would
+have been no longer than link 3's today, but in the base slice 4 then
+carries eight links' md runs (about 1,550 of 2,965 M7 tracks against 620),
+channels 2 and 3 hold two stages each beside their mouths' turns, and
+neither global nor detailed route closed, so the base was not kept.
 
 The pins keep the west-to-east order of the registers that they feed but are
 spread over the whole south edge, so that the runs share the M7 tracks over
