@@ -482,5 +482,17 @@ routes clean within the allowance, keeps the frozen design and meets hold,
 but sign-off reads setup -53.3 ps at SS, mostly on the inputs of links 4 to
 7, and 9 pins over the slew limit. The flow's own extraction reads -16.3 ps on the
 same layout, so the layout misses on either reading. The run of link 6 takes
-about 445 ps from the pin to its stage's register, which the base's clock
-tree serves about 95 ps early, and no clock may change.
+about 445 ps from the pin to its stage's register, against about 393 ps that
+the 45% budget, the uncertainty and 5% OCV on both clock paths leave; the
+base's tree clocks that register 17 ps ahead of the budget's reference
+register, and the rest of the 95 ps that the sign-off report shows is the
+clock paths' OCV and the uncertainty (design review X1). No clock may change.
+A base with every stage within 430 um of the south edge, which would have
+given the ECO runs no longer than 430 um, did not route (runs t59 to t68,
+record ``t59_stages_for_both_revisions``).
+
+The hand-off's clock tree comparison found that the ECO's route laid 4 of
+the top's 603 clock nets anew (no clock cell added, moved or resized, and no
+sink on another leaf, which sign-off's frozen check confirms), and the
+register arrivals at SS move by -10.9 to +21.7 ps, most at the md stages. A
+later ECO should keep the clock nets' wires out of the incremental route.
