@@ -1092,3 +1092,14 @@ commit and was never committed; its record says what it changed.
      - 27,230 (5 passes)
      - -
      - :doc:`t59_stages_for_both_revisions`
+   * - r1.0
+     - all four
+     - 6c6d017
+     - Release 1.0: make signoff and make handoff from a clean checkout (141 min); SIGNOFF PASS int_slice, arouca_int and int_slice_eco, SIGNOFF OPEN arouca_int_eco (pending); own checks pass but flat-timing-eco; databases equal to s10, t47, se01 and e28
+     - +45.0 (top, sign-off); -53.3 (top ECO)
+     - 0 (top); -3,067 (top ECO)
+     - +9.8 (top, FF)
+     - -
+     - 0
+     - 5,985 (top, sign-off)
+     - :doc:`release_1_0`
