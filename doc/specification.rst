@@ -231,6 +231,11 @@ Slice
      - 46% with the macros counted: (3,640 + 1,872) / 0.46 = 11,980 um2
    * - Core (estimate)
      - 156 x 77 um
+   * - Core (built, run s10)
+     - 183.65 x 91.80 um: 46.98% at placement with scan flops and macros
+       counted, 50.5% routed (sign-off)
+   * - Core (tried, runs s11 and s12)
+     - 187.60 x 91.80 um: 45.8% at placement; not kept
    * - Layers
      - M1 to M6
 
