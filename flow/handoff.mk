@@ -47,7 +47,7 @@ $(HANDOFF_WORK)/$(1)/$(2)/views.sdc: $(4)
 
 # clock figures of one corner, and the top's own views
 $(HANDOFF_WORK)/$(1)/$(2)/clock_%.txt: $(3)/6_final.odb $(3)/6_final.spef $(HANDOFF_WORK)/$(1)/$(2)/views.sdc \
-	$(HANDOFF_SCRIPTS)/views.tcl $(if $(6),$(6)/$(SLICE)_%.lib)
+	$(HANDOFF_SCRIPTS)/views.tcl $(HANDOFF_SCRIPTS)/read_level.tcl $(if $(6),$(6)/$(SLICE)_%.lib)
 	env -u SCAN_EN_FREE HANDOFF_LEFS="$(5)" HANDOFF_LIBS="$$(LAYOUT_LIBS_$$*) $(if $(6),$(6)/$(SLICE)_$$*.lib,$(MACRO_LIBS))" \
 		HANDOFF_DATABASE=$(3)/6_final.odb HANDOFF_SPEF=$(3)/6_final.spef HANDOFF_SDC=$(HANDOFF_WORK)/$(1)/$(2)/views.sdc \
 		HANDOFF_CORNER=$$* HANDOFF_WORK=$$(@D) HANDOFF_VIEWS=$(7) \
@@ -57,7 +57,7 @@ $(HANDOFF_WORK)/$(1)/$(2)/tree.txt: $(HANDOFF_WORK)/$(1)/$(2)/clock_SS.txt
 	@test -f $$@
 
 # constraints of one mode, read at SS
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: $(3)/6_final.odb $(3)/6_final.spef $(4) $(HANDOFF_SCRIPTS)/mode_sdc.tcl \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_%.sdc: $(3)/6_final.odb $(3)/6_final.spef $(4) $(HANDOFF_SCRIPTS)/mode_sdc.tcl $(HANDOFF_SCRIPTS)/read_level.tcl \
 	$(if $(6),$(6)/$(SLICE)_SS.lib)
 	mkdir -p $$(@D) $(HANDOFF_WORK)/$(1)/$(2)
 	env -u SCAN_EN_FREE HANDOFF_LEFS="$(5)" HANDOFF_LIBS="$(LAYOUT_LIBS_SS) $(if $(6),$(6)/$(SLICE)_SS.lib,$(MACRO_LIBS))" \
@@ -111,7 +111,7 @@ $(HANDOFF_DIR)/eco/touched_instances.txt: $(HANDOFF_SCRIPTS)/touched.py $(SLICE_
 	mkdir -p $(@D)
 	$(PYTHON) $< --out $@ $(HANDOFF_ECO_LEVELS)
 
-$(HANDOFF_DIR)/eco/clock_tree.txt: $(HANDOFF_SCRIPTS)/clock_tree.py $(HANDOFF_CLOCK_FILES) \
+$(HANDOFF_DIR)/eco/clock_tree.txt: $(HANDOFF_SCRIPTS)/clock_tree.py $(HANDOFF_SCRIPTS)/touched.py $(HANDOFF_CLOCK_FILES) \
 	$(HANDOFF_SIGNOFF)/$(SLICE)_eco/report.json $(HANDOFF_SIGNOFF)/$(TOP)_eco/report.json
 	mkdir -p $(@D)
 	$(PYTHON) $< --out $@ --work $(HANDOFF_WORK) --corners '$(HANDOFF_CORNERS)' $(HANDOFF_ECO_LEVELS)
@@ -124,11 +124,11 @@ handoff_views = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(1
 HANDOFF_BASE_FILES := $(call handoff_views,base)
 HANDOFF_ECO_FILES := $(call handoff_views,eco) $(HANDOFF_DIR)/eco/touched_instances.txt $(HANDOFF_DIR)/eco/clock_tree.txt
 
-$(HANDOFF_DIR)/base/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_BASE_FILES) FORCE
+$(HANDOFF_DIR)/base/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_SCRIPTS)/touched.py $(HANDOFF_BASE_FILES) FORCE
 	$(PYTHON) $< --folder $(@D) --revision base --run $(SLICE)=$(HANDOFF_SLICE_RUN):$(SLICE_DIR)/6_final.odb \
 		--run $(TOP)=$(HANDOFF_TOP_RUN):$(TOP_DIR)/6_final.odb $(HANDOFF_BASE_FILES)
 
-$(HANDOFF_DIR)/eco/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_ECO_FILES) FORCE
+$(HANDOFF_DIR)/eco/manifest.txt: $(HANDOFF_SCRIPTS)/manifest.py $(HANDOFF_SCRIPTS)/touched.py $(HANDOFF_ECO_FILES) FORCE
 	$(PYTHON) $< --folder $(@D) --revision ECO --run $(SLICE)=$(HANDOFF_SLICE_ECO_RUN):$(SLICE_ECO_DIR)/6_final.odb \
 		--run $(TOP)=$(HANDOFF_TOP_ECO_RUN):$(TOP_ECO_DIR)/6_final.odb $(HANDOFF_ECO_FILES)
 

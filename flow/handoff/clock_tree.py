@@ -2,12 +2,11 @@
 """Clock tree of each level in the base and the ECO revision, side by side."""
 
 import argparse
-import json
 import sys
 from collections import Counter
 from pathlib import Path
 
-from touched import table
+from touched import read_report, table
 
 
 def read_tree(path):
@@ -51,11 +50,7 @@ def spread(values):
 
 
 def frozen_lines(path):
-    try:
-        report = json.loads(Path(path).read_text())
-        frozen = report["checks"]["frozen"]
-    except (OSError, ValueError, KeyError) as error:
-        sys.exit(f"clock_tree: no frozen check in {path} ({error})")
+    report, frozen = read_report(path, "clock_tree")
     lines = [f"Sign-off's frozen check ({report.get('name')}, {frozen.get('status')}; {path}):", ""]
     lines += table(["item", "status", "result"],
                    [[item["name"], item["status"], item["text"]] for item in frozen.get("items", [])])

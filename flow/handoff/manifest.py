@@ -2,22 +2,15 @@
 """Manifest of one revision's hand-off folder: every file with its size and digest."""
 
 import argparse
-import hashlib
 import subprocess
 import sys
 from pathlib import Path
 
+from touched import file_digest
+
 # The kit's extraction rules hold one corner, so one SPEF serves every timing corner.
 PARASITICS_NOTE = ("Each level has one SPEF: the kit's extraction rules (rcx_patterns.rules) hold a single "
                    "corner, so the same parasitics serve SS, TT and FF.")
-
-
-def file_digest(path):
-    digest = hashlib.sha256()
-    with open(path, "rb") as source:
-        for block in iter(lambda: source.read(1 << 20), b""):
-            digest.update(block)
-    return digest.hexdigest()
 
 
 def git(*args):

@@ -1,13 +1,6 @@
 # One mode's constraints of a routed level, with the port budgets resolved on its layout
 
-foreach lef $::env(HANDOFF_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(HANDOFF_LIBS) {
-    read_liberty $lib
-}
-set_thread_count $::env(THREADS)
-read_db $::env(HANDOFF_DATABASE)
+source [file join [file dirname [info script]] read_level.tcl]
 read_spef $::env(HANDOFF_SPEF)
 
 # The port budgets count from the register nearest the mean clock arrival, which is

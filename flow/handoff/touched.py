@@ -38,14 +38,14 @@ def read_counts(path):
     return counts
 
 
-def read_report(path):
+def read_report(path, script="touched"):
     try:
         report = json.loads(Path(path).read_text())
         frozen = report["checks"]["frozen"]
     except (OSError, ValueError, KeyError) as error:
-        sys.exit(f"touched: no frozen check in {path} ({error})")
+        sys.exit(f"{script}: no frozen check in {path} ({error})")
     if frozen.get("status") not in ("pass", "fail", "open"):
-        sys.exit(f"touched: the frozen check ended '{frozen.get('status')}' in {path}")
+        sys.exit(f"{script}: the frozen check ended '{frozen.get('status')}' in {path}")
     return report, frozen
 
 

@@ -1,13 +1,6 @@
 # One routed level at one corner: clock figures and clock tree, and for the top its own views
 
-foreach lef $::env(HANDOFF_LEFS) {
-    read_lef $lef
-}
-foreach lib $::env(HANDOFF_LIBS) {
-    read_liberty $lib
-}
-set_thread_count $::env(THREADS)
-read_db $::env(HANDOFF_DATABASE)
+source [file join [file dirname [info script]] read_level.tcl]
 set block [ord::get_db_block]
 set design [$block getName]
 set corner $::env(HANDOFF_CORNER)
