@@ -34,6 +34,8 @@ Clocks and resets
    * - ``clk_tod``
      - in
      - Time-of-day clock, 156.25 MHz (6.4 ns), asynchronous to ``clk_core``.
+       It may be held still from power-up. The timestamp then counts from
+       the core reset, and no load lands.
    * - ``axi_aclk``
      - out
      - AXI4-Lite clock, ``clk_core`` divided by two inside the block. The
@@ -64,16 +66,22 @@ release at the pin.
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles
      - Every slice (ring, queues, counters), the per-port and global
-       registers, the timestamp, the metadata stages, the register bus, the
-       core side of the time-of-day crossing, and the clock divider, which
-       stops ``axi_aclk`` from the assertion until the release.
-     - The AXI4-Lite slave's state, the time-of-day capture.
+       registers, the timestamp, the metadata stages, the register bus and
+       the clock divider. The logic, the divider's phase flop included,
+       enters reset at the fifth ``clk_core`` edge after ``rst_core_n``
+       falls (through the four-stage reset pipeline). ``axi_aclk`` gives its
+       last rising edge at the fourth or fifth of those edges and stays low
+       until the release.
+     - The AXI4-Lite slave's state, the time-of-day capture, and the core
+       side of the time-of-day crossing, which keeps following the request.
+       A load that reaches the core during the reset is lost (the timestamp
+       and ``TOD_LOADS`` ignore it while in reset).
    * - ``rst_axi_n``
      - 8 ``axi_aclk`` cycles, counted while ``rst_core_n`` is high
      - The AXI4-Lite slave.
-     - Everything in ``clk_core`` and ``clk_tod``. A register access that
-       the slave had already passed to the register bus completes inside
-       the block, and its response is discarded.
+     - Everything in ``clk_core`` and ``clk_tod``. An access that the slave
+       had taken but not answered may or may not take effect (for a read,
+       its latch of ``TS_HI`` or of the port's shadow), and is not answered.
    * - ``rst_tod_n``
      - 4 ``clk_tod`` cycles
      - The time-of-day capture and the ``clk_tod`` side of its crossing.
@@ -87,11 +95,12 @@ logic behind it is in reset: ``pkt_in{n}_link``, ``pkt_out{n}_link`` and
 outputs are low.
 
 A core reset (with ``rst_axi_n`` high) stops ``axi_aclk``, so the AXI4-Lite
-master and slave stop and resume together. An access that was outstanding
-when the core reset began, whose request or response the reset cleared, is
-ended after the release with ``SLVERR`` (write: ``BRESP`` = 2'b10; read:
-``RRESP`` = 2'b10 and ``RDATA`` = 0). A write that had already reached its
-register before the reset may have taken effect.
+master and slave stop and resume together. An access that is outstanding
+when the logic enters reset ends after the release with ``SLVERR`` if the
+reset cleared its request or response (write: ``BRESP`` = 2'b10; read:
+``RRESP`` = 2'b10 and ``RDATA`` = 0), and otherwise completes with ``OKAY``.
+A write that had already reached its register before the reset may have
+taken effect.
 
 Packet input (port n, west edge)
 --------------------------------
@@ -121,6 +130,7 @@ Packet input (port n, west edge)
    * - ``pkt_in{n}_error``
      - in
      - On the last beat, the packet is bad. It is still forwarded, marked.
+       Ignored on other beats.
    * - ``pkt_in{n}_credit``
      - out
      - One credit (one beat of ring space) is returned in this cycle.
@@ -268,7 +278,7 @@ packet's last byte if that beat has not been offered yet, and otherwise at
 segment 0 of a later beat. The slice offers a beat that holds a packet's end
 without waiting for the next packet when that packet is not ready to go.
 Under the sustained workload of the specification (INT packets of 128 to 1518
-bytes with a 12-word record, every port loaded at line rate and the MAC
+bytes with a 9-word record, every port loaded at line rate and the MAC
 always ready) the output carries every port at the full 400 Gb/s input line
 rate.
 
@@ -290,8 +300,9 @@ Supported header stack. A packet is an INT packet when, from byte 0:
 4. INT shim header: type 1 (INT-MD).
 5. INT-MD metadata header: version 2.
 
-and port n's ``INSERT_ENABLE`` is set. Every other packet passes unchanged and
-is only counted. Headers are as in the INT specification (version 2.1): the
+and port n's ``INSERT_ENABLE`` is set, and the packet reaches at least the end
+of the instruction bitmap (6 bytes before the stack head). A shorter packet is
+not an INT packet. Every other packet passes unchanged and is only counted. Headers are as in the INT specification (version 2.1): the
 shim's length counts the shim, the metadata header and the stack in 4-byte
 words, and the metadata header holds the E flag (bit 2 of its first byte,
 mask 0x04, after the 4-bit version and the D flag), the hop metadata length
@@ -363,7 +374,8 @@ to more than 9 makes the packet unsupported.
 Header update on insertion, with R the record length in bytes (4 x words):
 
 - IPv4 total length + R, and the IPv4 header checksum updated for it.
-- UDP length + R.
+- UDP length + R, not checked against the IPv4 total length and wrapping at
+  16 bits.
 - Shim length + R/4 words.
 - RHC - 1.
 - UDP checksum: a zero checksum stays zero. Otherwise it is updated for
@@ -376,19 +388,27 @@ the same rules and nothing else changes. The record and everything after the
 stack head move R bytes later, so the packet grows by R bytes. The frame is
 not checked against the IPv4 total length, and the FCS is the MAC's.
 
-Latency. A packet that finds its slice idle and its metadata already waiting
-leaves its first output beat at the output pins at most 9 cycles after its
-first beat was at the input pins.
+Latency. A packet that finds its slice idle and its metadata already waiting,
+and whose first beat is at the input pins in cycle c, offers its first output
+beat at the output pins (valid high) by cycle c + 9.
 
 Registers
 ---------
 
 The AXI4-Lite slave runs on ``axi_aclk`` with 16-bit byte addresses and
 32-bit data. Each access is one aligned word. ``WSTRB`` is ignored, and every
-write writes the whole register. The slave handles one access at a time: a
+write writes the whole register. The slave holds at most one write address,
+one write data and one read address, and carries out one access at a time. A
 write waits for both ``AW`` and ``W``, which may come in either order, and
-when a read and a write are both waiting the write goes first. Unmapped
-addresses read as zero and ignore writes, with an ``OKAY`` response.
+when a read and a write are both waiting the write goes first (a write is
+waiting once its ``AW`` or its ``W`` has been taken). Unmapped addresses read
+as zero and ignore writes, with an ``OKAY`` response. Writes to read-only
+registers are ignored, with an ``OKAY`` response. Bits outside a register's
+fields read as zero.
+
+A packet in the block while a register that it uses is written takes the old
+or the new value, and never an older value than an earlier packet of its
+port.
 
 .. list-table:: AXI4-Lite ports (north edge)
    :header-rows: 1
@@ -475,7 +495,8 @@ Port n's registers start at 0x0100 + 0x40 x n.
      - RO
      - 0
      - Bytes sent on the port in the last completed window of 4096 core
-       cycles.
+       cycles. Bytes count as each beat is transferred to the MAC, and the
+       windows follow one another from the release of the core reset.
    * - 0x10, 0x14
      - ``RX_PACKETS``
      - RC, 64 bits
@@ -514,7 +535,8 @@ Port n's registers start at 0x0100 + 0x40 x n.
 
 Counters count events in ``clk_core``, wrap, and are cleared by the core
 reset and by a write of any value to their first word. When a clear and an
-event meet in one cycle the clear wins and the event is not counted. Reading
+event meet in one cycle the clear wins and the event is not counted. A read
+that meets an event may return the count with or without it. Reading
 the low word of a 64-bit counter latches its high word into the port's one
 shadow register, and reading any high word of the port returns that shadow,
 so a high word belongs to the last low word read on that port. ``TS_HI`` works
@@ -538,11 +560,14 @@ Time of day
 
 A load that is taken at a ``clk_tod`` edge while the crossing is idle reaches
 the timestamp in every slice one ``clk_tod`` cycle and three to four core
-cycles later, with its fraction cleared. The crossing delay is not
-compensated. The crossing is a request and acknowledge handshake that takes
-about 4 ``clk_tod`` cycles, so a load taken while an earlier one is still
-crossing waits for it and lands up to 4 ``clk_tod`` cycles later than it would
-on an idle crossing. Loads that wait together are merged into the latest, and
+cycles later, as the loaded value plus one ``TS_INCREMENT``. For example, with
+``TS_INCREMENT`` = 1 ns and a load of T, the slices show T + 1, T + 2 and so
+on, and never T. The crossing delay is not compensated. The crossing is a
+request and acknowledge handshake that takes 6 ``clk_tod`` cycles, so a load
+taken while an earlier one is still crossing waits for it and lands up to 5
+``clk_tod`` cycles and one core cycle later than it would on an idle crossing.
+A load taken at the edge at which a waiting load starts to cross waits for
+the next transfer. Loads that wait together are merged into the latest, and
 each load taken counts once in ``TOD_LOADS``. Time-of-day sources load far
 less often than this (typically once a second), so the wait costs nothing in
 practice. Between loads the timestamp advances by
