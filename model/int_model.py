@@ -179,8 +179,10 @@ def parse(data, config, port):
         h.kind, h.reason = UNSUPPORTED, "hop ml"
     elif h.words == 0 or h.words > RECORD_WORDS:
         h.kind, h.reason = UNSUPPORTED, "record length"
-    elif data[shim + 1] < 4:
+    elif data[shim + 1] < 3:
         h.kind, h.reason = UNSUPPORTED, "shim length"
+    elif data[shim + 1] + h.words > 255:
+        h.kind, h.reason = UNSUPPORTED, "shim length overflow"
     elif total_length + 4 * h.words > 65535:
         h.kind, h.reason = UNSUPPORTED, "total length"
     elif len(data) < head:
@@ -248,7 +250,7 @@ def process(data, metadata, config, port, egress_ts=0, tx_util=0):
     old_udp_length = be16(out, h.udp + 4)
     put16(out, h.udp + 4, (old_udp_length + size) & 0xFFFF)
     old_shim_word = be16(out, h.shim)
-    out[h.shim + 1] = (out[h.shim + 1] + size // 4) & 0xFF
+    out[h.shim + 1] += size // 4
     old_hop_word = be16(out, h.md_header + 2)
     out[h.md_header + 3] -= 1
 

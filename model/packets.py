@@ -37,7 +37,7 @@ def int_packet(length, rng, udp_port=0x1234, vlan=False, ihl=5, bitmap=0xFD00,
     shim = udp + 8
     md_header = shim + 4
     head = md_header + 12
-    stack_words = rng.randrange(0, 4)
+    stack_words = min(rng.randrange(0, 4), max(length - head, 0) // 4)
     udp_length = max(length - udp, 8)
     put16(data, udp, 0xC000 | rng.getrandbits(12))
     put16(data, udp + 2, udp_port)
@@ -45,7 +45,7 @@ def int_packet(length, rng, udp_port=0x1234, vlan=False, ihl=5, bitmap=0xFD00,
     put16(data, udp + 6, 0)
     if shim + 4 <= length:
         data[shim] = shim_type << 4
-        data[shim + 1] = shim_length if shim_length is not None else 4 + stack_words
+        data[shim + 1] = shim_length if shim_length is not None else 3 + stack_words
         data[shim + 2] = 0
         data[shim + 3] = 0
     header = bytearray(12)

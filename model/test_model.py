@@ -144,8 +144,8 @@ def test_hop_count_exceeded_sets_e_flag():
 def test_unsupported_pass_unchanged():
     rng = make_rng(6)
     cases = [dict(bitmap=LONGEST_BITMAP | 0x0040), dict(bitmap=0xFD00 | 0x0001),
-             dict(hop_ml=11), dict(bitmap=0x0000, hop_ml=0), dict(shim_length=3),
-             dict(total_length=65535 - 35), dict(bitmap=ALL_BITS_BITMAP)]
+             dict(hop_ml=11), dict(bitmap=0x0000, hop_ml=0), dict(shim_length=2),
+             dict(shim_length=256 - 9), dict(total_length=65535 - 35), dict(bitmap=ALL_BITS_BITMAP)]
     for case in cases:
         data = int_packet(200, rng, **case)
         out, header = process(data, metadata(), config(), 0)
@@ -155,6 +155,76 @@ def test_unsupported_pass_unchanged():
     assert len(data) < 78
     out, header = process(data, metadata(), config(), 0)
     assert header.kind == UNSUPPORTED and out == data
+
+
+def test_empty_stack_longest_record():
+    rng = make_rng(11)
+    data = int_packet(88, rng, bitmap=LONGEST_BITMAP, shim_length=3)
+    assert (be16(data, 16), be16(data, 38), data[43], data[48], data[49]) == (74, 54, 3, 9, 5)
+    out, header = process(data, metadata(), config(), 0, egress_ts=0x0000_0123_4567_9000, tx_util=77)
+    assert header.kind == INSERTED and header.head == 58
+    assert len(out) == 124
+    assert (be16(out, 16), be16(out, 38), out[43], out[49]) == (110, 90, 12, 4)
+    assert_checksums_valid(out)
+    assert out[94:] == data[58:]
+
+
+def test_shim_length_bounds():
+    rng = make_rng(12)
+    cfg = config()
+
+    # shim length 3: metadata header and nothing stacked
+    for bitmap in (0x8000, 0xD800, LONGEST_BITMAP):
+        words = record_words(bitmap)
+        for vlan, ihl in ((False, 5), (True, 9)):
+            data = int_packet(120, rng, bitmap=bitmap, shim_length=3, vlan=vlan, ihl=ihl)
+            out, header = process(data, metadata(), cfg, 0, egress_ts=1 << 40, tx_util=3)
+            assert header.kind == INSERTED
+            assert out[header.shim + 1] == 3 + words
+            assert_checksums_valid(out)
+    data = int_packet(120, rng, bitmap=0x8000, shim_length=2)
+    out, header = process(data, metadata(), cfg, 0)
+    assert header.kind == UNSUPPORTED and header.reason == "shim length" and out == data
+
+    # 8-bit limit, with the stack that the shim length gives
+    for bitmap in (0x8000, 0xD800, LONGEST_BITMAP):
+        words = record_words(bitmap)
+        for shim_length, kind in ((255 - words, INSERTED), (256 - words, UNSUPPORTED)):
+            data = int_packet(58 + 4 * (shim_length - 3) + 20, rng, bitmap=bitmap, shim_length=shim_length)
+            out, header = process(data, metadata(), cfg, 0, egress_ts=1 << 40, tx_util=3)
+            assert header.kind == kind
+            if kind == INSERTED:
+                assert out[43] == 255
+                assert_checksums_valid(out)
+            else:
+                assert header.reason == "shim length overflow" and out == data
+
+
+def test_every_shim_length():
+    rng = make_rng(13)
+    cfg = config()
+    bitmaps = {}
+    for bits in range(1, 512):
+        bitmaps.setdefault(record_words(bits << 7), bits << 7)
+    for words in range(1, RECORD_WORDS + 1):
+        base = int_packet(1100, rng, bitmap=bitmaps[words])
+        for shim_length in range(256):
+            data = bytearray(base)
+            data[43] = shim_length
+            out, header = process(bytes(data), metadata(), cfg, 0)
+            if 3 <= shim_length <= 255 - words:
+                assert header.kind == INSERTED
+                assert out[43] == shim_length + words
+            else:
+                assert header.kind == UNSUPPORTED and out == data
+
+
+def test_default_shim_length_counts_the_stack():
+    rng = make_rng(14)
+    for length in (60, 62, 66, 200):
+        data = int_packet(length, rng)
+        assert 3 <= data[43] <= 6
+        assert 58 + 4 * (data[43] - 3) <= length
 
 
 def test_not_int_pass_unchanged():

@@ -1213,6 +1213,15 @@ module arouca_int_tb;
     return packet;
   endfunction
 
+  // Longest record, no tag, IHL 5 and the stack that the shim length gives
+  function automatic tb_packet shim_packet(int p, int length, int shim_length);
+    tb_packet packet;
+    packet = new_packet(p, length, LONGEST_BITMAP);
+    packet.data[43] = 8'(shim_length);
+    fill_checksums(packet.data, 14, 0);
+    return packet;
+  endfunction
+
   function automatic void add_packet(int p, tb_packet packet);
     packet.port = p;
     packet.number = plan[p].size();
@@ -1468,6 +1477,17 @@ module arouca_int_tb;
       stall_percent[p] = 20;
       idle_percent[p] = 10;
     end
+    wait_drained();
+    check_counters();
+
+    // The model's cases hold no time words, so nine-word records at both
+    // ends of the shim length are judged here by the bench alone: an empty
+    // stack, and a stack that takes the shim length to 255.
+    for (int p = 0; p < 8; p++)
+      if (settings.insert_enable[p]) begin
+        plan[p].push_back(shim_packet(p, 88, 3));
+        plan[p].push_back(shim_packet(p, 58 + 4 * (255 - RECORD_WORDS - 3) + 20, 255 - RECORD_WORDS));
+      end
     wait_drained();
     check_counters();
 

@@ -134,7 +134,8 @@ package arouca_int_tb_pkg;
     else if ((packet.bitmap & 16'h007F) != 0
           || (packet.data[packet.md_header+2] & 8'h1F) != packet.words
           || packet.words == 0 || packet.words > RECORD_WORDS
-          || packet.data[packet.shim+1] < 4
+          || packet.data[packet.shim+1] < 3
+          || int'(packet.data[packet.shim+1]) + packet.words > 255
           || int'(total_length) + 4 * packet.words > 65535
           || length < packet.head)
       packet.kind = KIND_UNSUPPORTED;
@@ -329,7 +330,7 @@ package arouca_int_tb_pkg;
     put16(packet.data, udp + 2, options.udp_port);
     put16(packet.data, udp + 4, 16'(length - udp));
     packet.data[udp+8] = 8'h10;
-    packet.data[udp+9] = 8'(4 + $urandom_range(0, 3));
+    packet.data[udp+9] = 8'(3 + $urandom_range(0, 3));
     packet.data[udp+12] = 8'h20;
     packet.data[udp+13] = 8'h00;
     packet.data[udp+14] = 8'(options.hop_ml < 0 ? record_words(options.bitmap) : options.hop_ml);
