@@ -303,12 +303,12 @@ Supported header stack. A packet is an INT packet when, from byte 0:
 and port n's ``INSERT_ENABLE`` is set, and the packet reaches at least the end
 of the instruction bitmap (6 bytes before the stack head). A shorter packet is
 not an INT packet. Every other packet passes unchanged and is only counted. Headers are as in the INT specification (version 2.1): the
-shim's length counts the shim, the metadata header and the stack in 4-byte
-words, and the metadata header holds the E flag (bit 2 of its first byte,
-mask 0x04, after the 4-bit version and the D flag), the hop metadata length
-(HopML, the low 5 bits of byte 2) and
-the remaining hop count (RHC, byte 3), and the 16-bit instruction bitmap
-(bytes 4 and 5).
+shim's length counts the metadata header and the stack (not the shim) in
+4-byte words, so that an empty stack gives 3. The metadata header holds the
+E flag (bit 2 of its first byte, mask 0x04, after the 4-bit version and the
+D flag), the hop metadata length (HopML, the low 5 bits of byte 2), the
+remaining hop count (RHC, byte 3) and the 16-bit instruction bitmap (bytes 4
+and 5).
 
 The stack head is the byte right after the INT-MD metadata header: 14, plus
 4 with a tag, plus 4 x IHL, plus 8 (UDP), 4 (shim) and 12 (metadata header).
@@ -319,9 +319,9 @@ For an INT packet, in this order:
 - RHC = 0: the E flag is set and nothing is inserted (``HOP_EXCEEDED``).
 - Unsupported (``UNSUPPORTED``), passed unchanged: any of bitmap bits 9 to 15
   set; HopML different from the record length that bits 0 to 8 give; that
-  length zero or above ``RECORD_WORDS``; the shim length below 4; the IPv4
-  total length plus the record above 65535; or the packet shorter than its
-  stack head.
+  length zero or above ``RECORD_WORDS``; the shim length below 3; the shim
+  length plus the record's words above 255; the IPv4 total length plus the
+  record above 65535; or the packet shorter than its stack head.
 - Otherwise the record is inserted at the stack head (``INSERTED``).
 
 Record. Bitmap bit 0 is the most significant bit of byte 4 of the metadata

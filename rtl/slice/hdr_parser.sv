@@ -66,6 +66,7 @@ module hdr_parser
   logic [8:0]   instructions;
   logic [3:0]   words;
   logic [16:0]  ip_length_grown;
+  logic [8:0]   shim_length_grown;
   logic         int_ok;
   logic         hop_exceeded;
   logic         unsupported;
@@ -157,6 +158,7 @@ module hdr_parser
   assign stack_head      = 8'd58 + {2'd0, udp_slot, 2'd0};
   assign bitmap_end      = 8'd52 + {2'd0, udp_slot, 2'd0};
   assign ip_length_grown = {1'b0, ip_length} + {11'd0, words, 2'd0};
+  assign shim_length_grown = {1'b0, window[7]} + {5'd0, words};
 
   assign int_ok = ip_ok
                && !(length_known && packet_length < bitmap_end)
@@ -172,7 +174,8 @@ module hdr_parser
                     || {1'b0, words} != window[12][4:0]
                     || words == 4'd0
                     || words > 4'(RECORD_WORDS)
-                    || window[7] < 8'd4
+                    || window[7] < 8'd3
+                    || shim_length_grown[8]
                     || ip_length_grown[16]
                     || (length_known && packet_length < stack_head);
 

@@ -12,11 +12,10 @@ module timestamp (
   logic [87:0] count_next;
   logic [87:0] load_next;
 
-  // The spine adds one cycle on the way to the slices, so a load writes the
-  // time of the next cycle (the loaded time plus one step). The slices then
-  // see the loaded value where the counter would have shown it, with its
-  // fraction cleared. The load has its own adder to keep the multiplexer out
-  // of the counter loop.
+  // A load writes the loaded time plus one increment, for the spine's cycle on
+  // the way to the slices. The first value that the slices see is therefore
+  // the loaded time plus one increment, never the loaded time itself. The
+  // load has its own adder to keep the multiplexer out of the counter loop.
   assign count_next = count + {56'd0, increment};
   assign load_next = {load_time + {56'd0, increment[31:24]}, increment[23:0]};
 
