@@ -147,7 +147,12 @@ $(eval $(call top_stage,5_repair,route_repair,5_route,TOP_CLOCK_MAX_SKEW TOP_ROU
 # by 2.3 ps at sign-off in run t34 (47.7 ps here): 41.3 ps from extraction, whose long nets
 # in channel 3 came out with 40% more slew, and 8.7 ps from the delay calculation.
 export TOP_ECO_SETUP_MARGIN := 60
-$(eval $(call top_stage,5_eco,eco_timing,5_repair,TOP_ECO_SETUP_MARGIN,TOP_CORNER=SS,$(TOP_SCRIPTS)/vt_swap.tcl))
+# The same stage takes the drivers of pins near the kit's 320 ps slew limit to SLVT, with
+# the gap between the router's extraction and sign-off's kept in hand: 14.1% on the
+# timestamp run that broke the limit at sign-off in run t69.
+export TOP_SLEW_LIMIT_PS := 320
+export TOP_ECO_SLEW_MARGIN := 15
+$(eval $(call top_stage,5_eco,eco_timing,5_repair,TOP_ECO_SETUP_MARGIN TOP_SLEW_LIMIT_PS TOP_ECO_SLEW_MARGIN,TOP_CORNER=SS,$(TOP_SCRIPTS)/vt_swap.tcl))
 $(eval $(call top_stage,6_final,final,5_eco,TOP_FILL_CELLS,$(TOP_BOTH_CORNERS)))
 
 # GDS, with each slice's own GDS in place of its abstract
