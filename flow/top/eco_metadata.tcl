@@ -359,6 +359,18 @@ proc input_runs {} {
 }
 set runs [dict create]
 foreach net [input_runs] { dict set runs [$net getName] 1 }
+
+# The hold buffers taken out in front of the stage registers also held each stage's path
+# from its skid register to its main register, whose clocks can come from far apart in the
+# tree: 61.6 ps at FF in link 2 of run t70, where that path then missed hold by 7.5 ps at
+# sign-off (run e29). The nets out of the skid registers are open to the repair too, so
+# that its buffers go on that side of the select, off the md run.
+foreach inst $stage_registers {
+    if {![string match *skid_* [$inst getName]]} continue
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { dict set runs [[$term getNet] getName] 1 }
+    }
+}
 set held {}
 foreach net [$block getNets] {
     if {[$net isDoNotTouch] || [$net isSpecial] || [dict exists $runs [$net getName]]} continue
