@@ -152,7 +152,10 @@ export TOP_ECO_SETUP_MARGIN := 60
 # timestamp run that broke the limit at sign-off in run t69.
 export TOP_SLEW_LIMIT_PS := 320
 export TOP_ECO_SLEW_MARGIN := 15
-$(eval $(call top_stage,5_eco,eco_timing,5_repair,TOP_ECO_SETUP_MARGIN TOP_SLEW_LIMIT_PS TOP_ECO_SLEW_MARGIN,TOP_CORNER=SS,$(TOP_SCRIPTS)/vt_swap.tcl))
+# Skew buffers of stage registers this far after the stages' mean go to SLVT, against
+# sign-off's 47.05 ps.
+export TOP_ECO_PORT_SPREAD_PS := 40
+$(eval $(call top_stage,5_eco,eco_timing,5_repair,TOP_ECO_SETUP_MARGIN TOP_SLEW_LIMIT_PS TOP_ECO_SLEW_MARGIN TOP_ECO_PORT_SPREAD_PS,TOP_CORNER=SS,$(TOP_SCRIPTS)/vt_swap.tcl))
 $(eval $(call top_stage,6_final,final,5_eco,TOP_FILL_CELLS,$(TOP_BOTH_CORNERS)))
 
 # GDS, with each slice's own GDS in place of its abstract

@@ -60,6 +60,48 @@ dict for {name pin_name} $drivers {
 }
 puts $report "slew_limit_ps [format %.1f $slew_limit]"
 puts $report "slew_cells_swapped $slew_swaps"
+
+# Port registers late on their mean
+# Sign-off holds the registers at ports within 5% of the period of their mean clock arrival
+# at SS. The routed repair's useful skew put 17 of link 4's stage registers 48.4 ps after
+# the mean of the 2,850 port registers in run t70, over the 47.05 ps allowed. The skew
+# buffer in front of every stage register later than TOP_ECO_PORT_SPREAD_PS after the
+# stages' mean goes to SLVT in place.
+proc clock_arrival {pin} {
+    with_output_to_variable text { report_arrival -digits 2 [get_full_name $pin] }
+    if {![regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+        error "no clk_core arrival at [get_full_name $pin]"
+    }
+    return $late
+}
+
+proc stage_spread {pins} {
+    set arrivals [lmap pin $pins { clock_arrival $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    list $mean [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}] $arrivals
+}
+
+set stage_clock_pins [get_pins -of_objects [get_cells -filter "ref_name !~ ICG*" gen_port*.u_md_stage.*] -filter "name == CLK"]
+lassign [stage_spread $stage_clock_pins] mean spread arrivals
+puts $report "stage_registers [llength $stage_clock_pins] mean_ps [format %.1f $mean] latest_after_mean_ps [format %.1f $spread]"
+set late_buffers [dict create]
+foreach pin $stage_clock_pins arrival $arrivals {
+    if {$arrival - $mean <= $::env(TOP_ECO_PORT_SPREAD_PS)} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set name [get_full_name [get_cells -of_objects $driver]]
+        if {[string match {md[0-7]_skew*} $name]} { dict set late_buffers $name 1 }
+    }
+}
+foreach name [dict keys $late_buffers] {
+    set inst [$block findInst $name]
+    set fast [slvt_master [$inst getMaster]]
+    if {$fast eq ""} continue
+    puts $report "spread $name [[$inst getMaster] getName] to [$fast getName]"
+    $inst swapMaster $fast
+}
+lassign [stage_spread $stage_clock_pins] mean spread arrivals
+puts $report "spread_cells_swapped [dict size $late_buffers]"
+puts $report "latest_after_mean_after_ps [format %.1f $spread]"
 puts $report "end of report"
 close $report
 
