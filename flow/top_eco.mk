@@ -24,13 +24,11 @@ TOP_ECO_SESSION := TOP_OUT=$(TOP_ECO_DIR) TOP_SDC=$(TOP_ECO_SDC) SLICE_LIB_SS=$(
 # Hold on the short md runs is repaired with both corners loaded, keeping this margin.
 export TOP_ECO_HOLD_MARGIN := 5
 export TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_SL
-# Links whose stage lies in this channel or further north get a repeater in channel 2 too
-export TOP_ECO_SPLIT_FROM := 5
 $(TOP_ECO_STAMPS)/6_route.sig: $(TOP_DIR)/6_final.odb $(TOP_ECO_SDC) $(TOP_ECO_SLICE_LIBS) FORCE
 	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_metadata.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_SCRIPTS)/clean_route.tcl \
 		tools/hooks/top_route_options.tcl $(TOP_ECO_SDC) $(TOP_STAMPS)/6_final.sig $(TOP_ECO_STAMPS)/sdc.sig \
 		$(TOP_ECO_SLICE_LIBS) --env PLATFORM TECH_LEF CELL_LEFS LAYOUT_LIBS_SS LAYOUT_LIBS_FF SLICE_LEF \
-		TOP_ECO_REPEATER TOP_ECO_SPLIT_FROM TOP_MD_STAGE_CHANNELS TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN --set $(TOP_BOTH_CORNERS)
+		TOP_ECO_REPEATER TOP_MD_STAGE_CHANNELS TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN --set $(TOP_BOTH_CORNERS)
 
 $(TOP_ECO_DIR)/6_route.odb: $(TOP_ECO_STAMPS)/6_route.sig
 	mkdir -p $(@D)

@@ -240,10 +240,12 @@ foreach name $metadata {
 }
 
 # Repeaters on the way north
-# A repeater can stand only in a channel, and a step of two channel pitches (212 um) is the
-# longest that keeps the run's slew and delay in hand, so every input bit gets one in each
-# odd channel south of its stage's channel: 0, 0, 1, 1, 2, 2, 3 and 3 for links 0 to 7,
-# and one more on links 5 to 7 (below). Outputs get one in every channel.
+# A repeater can stand only in a channel. Sign-off extracts a run's step as one resistor
+# with its capacitance at the far end, where a 212 um step took 138 to 153 ps against 40 ps
+# for a 106 um step (run e21), so every bit gets one in each channel south of its stage's
+# channel: 0, 0, 1, 2, 3, 4, 5 and 5 for links 0 to 7. Steps of two channels on the inputs
+# (one in each odd channel) kept the ECO inside the 12% of the top of release 1.0; the top
+# laid out again since has 52,395 instances, and the 6,287 allowed take every channel.
 # The repeaters are SLVT, since the runs to channel 6 have no slack to spare (run e08).
 # On link 6's routed runs BUFx12f took 11 ps off the spine's BUFx16f, and BUFx24, BUFx10
 # and BUFx8 were 19 to 39 ps slower (run e17).
@@ -261,15 +263,8 @@ foreach name $metadata {
     regexp {^md(\d)_} $name -> link
     set stage [lindex $::env(TOP_MD_STAGE_CHANNELS) $link]
     set term [$block findBTerm $name]
-    # The ready and link outputs start at a stage's own logic, which drives a 212 um step
-    # badly (0.46 ns of slew at link 3's first repeater in run e21), so they get a repeater
-    # in every channel. They are two bits a link.
-    set step [expr {[$term getIoType] eq "OUTPUT" ? 1 : 2}]
     set channels {}
-    for {set channel 1} {$channel < $stage} {incr channel $step} { lappend channels $channel }
-    # The longest links also get one in channel 2, which splits their step from channel 1
-    # to 3. That step took 178 ps in sign-off's timing of run e27, the worst of the run.
-    if {$step == 2 && $stage >= $::env(TOP_ECO_SPLIT_FROM)} { set channels [lsort -integer [concat $channels 2]] }
+    for {set channel 1} {$channel < $stage} {incr channel} { lappend channels $channel }
     if {![llength $channels]} continue
     set pins [[$term getNet] getITerms]
     # The reserved bits of md data are read by nothing and have no buffer.
