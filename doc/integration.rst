@@ -178,7 +178,7 @@ Scan
 
 The block has 13 chains, shifted at 100 MHz with ``scan_en`` high. The
 lengths below are the flops between ``scan_in[k]`` and ``scan_out[k]``, as
-the scan shift simulation of run t47 (with slice s10) counted them. The ECO
+the scan shift simulation of run t73 (with slice s15) counted them. The ECO
 revision adds no flop and changes no chain.
 
 .. list-table::
@@ -337,7 +337,7 @@ level.
 
 The run names in the manifests come from ``HANDOFF_SLICE_RUN``,
 ``HANDOFF_TOP_RUN``, ``HANDOFF_SLICE_ECO_RUN`` and ``HANDOFF_TOP_ECO_RUN``
-(s10, t47, se01 and e28 by default), so a new layout is handed over with, for
-example, ``make handoff HANDOFF_TOP_RUN=t49``. The target fails if a view is
+(s15, t73, se02 and e32 by default), so a new layout is handed over with, for
+example, ``make handoff HANDOFF_TOP_RUN=t74``. The target fails if a view is
 missing or empty. ``build/handoff/work`` holds the sessions' logs and clock
 figures and is not part of the hand-off.

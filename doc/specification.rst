@@ -231,9 +231,9 @@ Slice
      - 46% with the macros counted: (3,640 + 1,872) / 0.46 = 11,980 um2
    * - Core (estimate)
      - 156 x 77 um
-   * - Core (built, run s10)
-     - 183.65 x 91.80 um: 46.98% at placement with scan flops and macros
-       counted, 50.5% routed (sign-off)
+   * - Core (built, run s15)
+     - 183.65 x 91.80 um: 46.93% at placement with scan flops and macros
+       counted, 50.0% routed (sign-off)
    * - Core (tried, runs s11 and s12)
      - 187.60 x 91.80 um: 45.8% at placement; not kept
    * - Layers
@@ -243,8 +243,8 @@ The first synthesis gave about 33,000 cells per slice instead of 26,000
 (about 6,600 um2 of cells after scan and repair), so the core was sized again
 at 183.65 x 91.80 um (die 185.81 x 93.96 um), still about 2 to 1. The 46% is
 counted on the placed slice with its scan flops, standard cells and macros
-over the core: (6,048.6 + 1,872.6) / 16,859.4 um2 = 46.98% (run s10), inside
-the one point that the flow check allows. Sign-off reads 50.5% on the routed
+over the core: (6,039.9 + 1,872.6) / 16,859.4 um2 = 46.93% (run s15), inside
+the one point that the flow check allows. Sign-off reads 50.0% on the routed
 slice, with the cells that repair and the clock tree add. A core of 187.60 um
 (45.8% placed) signed off too but was not kept, because the top laid out for
 it did not route (runs t59 to t68).
@@ -408,7 +408,7 @@ pins no longer feed the stages' bank enables, so each input bit has a single
 register load. Links 0 to 7 take 0, 0, 1, 1, 2, 2, 3 and 3 repeaters a bit.
 The reserved md data bits 15 to 0 are read by nothing and have no buffer, so
 1,432 port buffers move and about 2,150 repeaters are added, some 3,600
-instances against the 12% allowed (about 4,700 of the top's 39,000). The
+instances against the 12% allowed (about 6,300 of the top's 52,400). The
 base's turn and crossing repeaters of the md runs are taken out. The densest
 cut in the ECO is over slice 0, where all eight links pass (1,432 runs, 49%
 of the M7 tracks).
@@ -442,8 +442,10 @@ link 6 then takes about 445 ps from the pin to its register, where the 45%
 budget, the uncertainty and 5% OCV on both clock paths leave about 393 ps.
 The base's tree clocks that register only 17 ps ahead of the reference
 register, so the rest of the 95 ps that the sign-off report shows is the
-clock paths' OCV and the uncertainty (design review X1). No more repeaters
-fit in the allowance, so the ECO revision is not signed off.
+clock paths' OCV and the uncertainty (design review X1). The same ECO on the
+base laid out again for the shim-length mend (run t73) reads -7.6 ps in the
+flow and -67.2 ps in sign-off, with 14 pins over the slew limit (run e31).
+The ECO revision is not signed off.
 
 A base with every stage within about 430 um of the south edge was tried
 (links 2n and 2n + 1 in channel n, runs t59 to t68). Its ECO runs would
@@ -572,21 +574,22 @@ Sizes and the ECO allowance
      - 26,000 estimated, about 32,600 at the first synthesis with
        ``RECORD_WORDS`` = 9 (the slice's limit allows 52,000)
    * - Top's own logic
-     - 12,000 cells estimated, 15,452 synthesized (the top's limit plans 24,000)
+     - 12,000 cells estimated, 15,389 synthesized (the top's limit plans 24,000)
    * - ECO, slice
      - at most 2% of its instances added, resized or moved
    * - ECO, top
      - at most 12% of its instances
 
 The top's limit plans 24,000 cells of synthesized logic, against which the
-top synthesizes to 15,452. The placed top holds more: the 10,022 packet and
+top synthesizes to 15,389. The placed top holds more: the 10,022 packet and
 metadata port buffers, the spine's repeaters, the clock tree and the hold and
-repair buffers, 39,232 cells in the final netlist of run t46 (taps and fill
-aside). The ECO's 12% is taken of those, 4,707, and the metadata change
-needs about 3,600 of them for its pins, port buffers and repeaters (see
-Metadata spine). Hold buffers on the short runs of links 0 and 1 and the SLVT
-swaps of the last misses take the rest (367 and 205 in run e28). The slice's ECO may touch 2%
-of its 42,672 instances, 853.
+repair buffers, 52,395 cells in the final netlist of run t73 (taps and fill
+aside), about 17,500 of them hold buffers. The ECO's 12% is taken of those,
+6,287, and the metadata change needs about 3,600 of them for its pins, port
+buffers and repeaters (see Metadata spine). Hold buffers on the short runs of
+links 0 and 1 and behind the stages' skid registers and the SLVT swaps of
+the last misses take most of the rest (477 and 176 in run e31). The slice's
+ECO may touch 2% of its 41,156 instances, 823.
 
 ``RECORD_WORDS`` sets the record's longest length and moves the slice's size
 the most. It started at 12, which serves every combination of the nine

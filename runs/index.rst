@@ -1103,3 +1103,124 @@ commit and was never committed; its record says what it changed.
      - 0
      - 5,985 (top, sign-off)
      - :doc:`release_1_0`
+   * - s15
+     - int_slice
+     - dbe939f
+     - Slice from the header parser's shim-length mend; whole sign-off: SIGNOFF PASS int_slice (figures recorded)
+     - +46.4 (sign-off); +39.7 (flow)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 6,518 (sign-off)
+     - :doc:`s15_shim_length_relayout`
+   * - t69
+     - arouca_int
+     - dbe939f
+     - Top on s15, to GDS; clock tree 100 ps deeper than t47's; sign-off's slack and electrical checks: one pin 0.324 ns over the 0.32 ns slew limit
+     - +27.1 (sign-off); +60.3 (flow)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - t70
+     - arouca_int
+     - dd616b2
+     - t69 with drivers near the slew limit in SLVT (8 cells); whole sign-off stopped after its clocks check failed: 17 of link 4's stage registers 48.4 ps after the port registers' mean (47.05 ps allowed)
+     - +27.1 (sign-off)
+     - 0
+     - +9.1 (FF)
+     - 0
+     - -
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - t71
+     - arouca_int
+     - dd616b2 (scratch)
+     - Routed repair's useful skew bounded to 35 ps from the stages' mean; sign-off's slack and electrical checks: 7 pins over the slew limit (0.61 ns); not kept
+     - +24.7 (sign-off)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - t72
+     - arouca_int
+     - dd616b2 (scratch)
+     - t71 with repair rounds while pins are over the slew limit (four); 4 pins over the limit (0.53 ns); not kept
+     - +24.4 (sign-off)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - t73
+     - arouca_int
+     - 08eef7e
+     - t70's repair with the skew buffers of link 4's latest stage registers in SLVT (3 cells); whole sign-off: SIGNOFF PASS arouca_int (figures recorded)
+     - +26.8 (sign-off); +38.8 (flow)
+     - 0
+     - +9.7 (FF)
+     - 0
+     - 0
+     - 7,061 (sign-off)
+     - :doc:`s15_shim_length_relayout`
+   * - se02
+     - int_slice_eco
+     - dbe939f
+     - Slice ECO on s15: 22 SLVT swaps, 2 resized (24 of 823 allowed); whole sign-off: SIGNOFF PASS int_slice_eco
+     - +19.3 (sign-off)
+     - 0
+     - +9.1 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - e29
+     - arouca_int_eco
+     - dbe939f
+     - Top ECO on t69; sign-off's slack and electrical checks: setup misses on the md runs, hold misses in link 2's stage, 14 pins over the slew limit
+     - -56.4 (sign-off); -9.5 (flow)
+     - -6,151 (sign-off)
+     - -7.5 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - e30
+     - arouca_int_eco
+     - 1063d58
+     - Top ECO on t70, with the skid registers' nets open to hold repair; sign-off's slack and electrical checks: hold met, setup misses on the md runs, 17 pins over the slew limit
+     - -60.8 (sign-off); -11.3 (flow)
+     - -5,855 (sign-off)
+     - +9.5 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - e31
+     - arouca_int_eco
+     - 08eef7e
+     - Top ECO on t73 (4,788 of 6,287 touched); sign-off's slack and electrical checks: setup misses on the md runs, 14 pins over the slew limit
+     - -67.2 (sign-off); -7.6 (flow)
+     - -5,982 (sign-off)
+     - +8.8 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - e32
+     - arouca_int_eco
+     - c6c3e27
+     - Top ECO on t73 with a repeater in every channel on the md inputs (5,638 of 6,287 touched); sign-off's slack and electrical checks: setup misses on the md runs, no pin over the slew limit
+     - -44.9 (sign-off); -32.1 (flow)
+     - -2,936 (sign-off)
+     - +7.9 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`

@@ -1,19 +1,19 @@
 name,figure,value
 arouca_int,bench_head_latency_cycles,8
 arouca_int,bench_line_gbps,418.5
-arouca_int,cell_area_um2,5984.64
+arouca_int,cell_area_um2,7060.53
 arouca_int,core_area_um2,179498
 arouca_int,die_area_um2,179973
 arouca_int,excepted_endpoints,429
 arouca_int,exceptions,8
-arouca_int,hold_slack_ns,0.0098
+arouca_int,hold_slack_ns,0.009715
 arouca_int,max_delays_ns,11.341
 arouca_int,period_ns,0.941
-arouca_int,power_mw,645.773
-arouca_int,setup_slack_ns,0.045044
-arouca_int,synth_cells,15452
+arouca_int,power_mw,647.75
+arouca_int,setup_slack_ns,0.026794
+arouca_int,synth_cells,15389
 arouca_int,timed_endpoints,43099
-arouca_int,wire_length_um,959756
+arouca_int,wire_length_um,984700
 arouca_int_eco,bench_head_latency_cycles,8
 arouca_int_eco,bench_line_gbps,418.5
 arouca_int_eco,cell_area_um2,5985.19
@@ -31,29 +31,29 @@ arouca_int_eco,timed_endpoints,43099
 arouca_int_eco,wire_length_um,1.37184e+06
 int_slice,bench_head_latency_cycles,8
 int_slice,bench_line_gbps,418.5
-int_slice,cell_area_um2,6634.03
+int_slice,cell_area_um2,6517.55
 int_slice,core_area_um2,16859.4
 int_slice,die_area_um2,17459.1
 int_slice,excepted_endpoints,0
 int_slice,exceptions,2
-int_slice,hold_slack_ns,0.008527
+int_slice,hold_slack_ns,0.009125
 int_slice,period_ns,0.941
-int_slice,power_mw,78.7117
-int_slice,setup_slack_ns,0.054254
-int_slice,synth_cells,32948
+int_slice,power_mw,78.5513
+int_slice,setup_slack_ns,0.046443
+int_slice,synth_cells,32604
 int_slice,timed_endpoints,38226
-int_slice,wire_length_um,366768
+int_slice,wire_length_um,355139
 int_slice_eco,bench_head_latency_cycles,8
 int_slice_eco,bench_line_gbps,418.5
-int_slice_eco,cell_area_um2,6634.28
+int_slice_eco,cell_area_um2,6517.58
 int_slice_eco,core_area_um2,16859.4
 int_slice_eco,die_area_um2,17459.1
 int_slice_eco,excepted_endpoints,0
 int_slice_eco,exceptions,2
-int_slice_eco,hold_slack_ns,0.008704
+int_slice_eco,hold_slack_ns,0.009125
 int_slice_eco,period_ns,0.941
-int_slice_eco,power_mw,78.7186
-int_slice_eco,setup_slack_ns,0.016457
-int_slice_eco,synth_cells,32948
+int_slice_eco,power_mw,78.552
+int_slice_eco,setup_slack_ns,0.019266
+int_slice_eco,synth_cells,32604
 int_slice_eco,timed_endpoints,38226
-int_slice_eco,wire_length_um,366764
+int_slice_eco,wire_length_um,355137
