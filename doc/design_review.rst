@@ -340,8 +340,10 @@ X1 to X3 on the first assignment, Y1 to Y4 on the second (runs t59 to t68).
        buffers in channel 0 turn the first 212 um step into two of 106 um,
        and a repeater in channel 2 on links 5 to 7 splits the next one. That
        brought sign-off's reading from -104.9 to -53.3 ps and its slew
-       misses from 100 pins to 9 (runs e27 and e28). The flow's ECO check
-       does not model the extraction.
+       misses from 100 pins to 9 (runs e27 and e28). The top laid out again
+       for the shim-length mend has 52,395 instances, and its 12% (6,287)
+       takes a repeater in every channel: -44.9 ps and no slew miss (run
+       e32). The flow's ECO check does not model the extraction.
      - The ECO's sign-off.
      - Open after three attempts (run records t48 to t58 and the ECO
        revision)

@@ -22,12 +22,12 @@ clock tree and every other pin stay as they are.
      - Slice
      - Top
    * - Base
-     - Run s10, sign-off passes
-     - Run t47, sign-off passes
+     - Run s15, sign-off passes
+     - Run t73, sign-off passes
    * - ECO
-     - Run se01, sign-off passes
-     - Run e28, not signed off (setup at SS and slew on the metadata runs
-       from the south edge, see below)
+     - Run se02, sign-off passes
+     - Run e32, not signed off (setup at SS on the metadata runs from the
+       south edge, see below)
 
 Figures
 -------
@@ -45,50 +45,50 @@ view of the register files, and are estimates.
    :header-rows: 1
 
    * - Figure
-     - Base (slice s10, top t47)
-     - ECO (slice se01, top e28)
+     - Base (slice s15, top t73)
+     - ECO (slice se02, top e32)
    * - Top, ``clk_core`` at its registers, SS
-     - 514.9 (485.5 to 541.8)
-     - 516.4 (497.2 to 547.6)
+     - 606.3 (579.7 to 641.4)
+     - 609.5 (586.9 to 638.2)
    * - Top, ``clk_core`` at its registers, TT
-     - 369.7 (348.3 to 387.7)
-     - 370.3 (354.9 to 404.1)
+     - 438.1 (422.2 to 475.0)
+     - 440.3 (426.9 to 472.8)
    * - Top, ``clk_core`` at its registers, FF
-     - 286.7 (268.9 to 307.0)
-     - 286.9 (271.0 to 320.3)
+     - 342.1 (327.0 to 378.2)
+     - 344.0 (330.6 to 376.5)
    * - Top, ``clk_core`` at the slices' clock pins, SS / TT / FF
-     - 277.7 to 294.9 / 203.6 to 218.8 / 160.5 to 174.5
-     - 278.4 to 294.2 / 204.1 to 215.4 / 160.8 to 171.6
+     - 398.0 to 406.5 / 289.1 to 293.0 / 222.6 to 232.4
+     - 397.1 to 412.7 / 290.3 to 299.3 / 225.9 to 237.8
    * - Top, ``axi_aclk`` at its pin, SS / TT / FF
-     - 621.8 / 448.9 / 350.6
-     - 617.7 / 445.5 / 347.7
+     - 767.5 / 554.8 / 435.9
+     - 766.6 / 554.1 / 435.4
    * - Top, ``clk_axi`` at its registers, SS
-     - 519.6 (516.8 to 522.3)
-     - 515.5 (512.7 to 518.2)
+     - 617.7 (614.2 to 622.3)
+     - 616.8 (613.3 to 621.3)
    * - Top, ``clk_tod`` at its registers, SS / TT / FF
-     - 184.7 / 128.4 / 97.1
-     - 184.7 / 128.4 / 97.1
+     - 177.7 / 124.7 / 95.0
+     - 177.7 / 124.7 / 95.0
    * - Slice, ``clk_core`` at its registers, SS / TT / FF
-     - 216.5 / 163.3 / 134.0
-     - 216.5 / 163.3 / 134.0
+     - 214.8 / 162.1 / 132.6
+     - 214.8 / 162.1 / 132.6
    * - Slice, ``clk_core`` at the register files' clock pins, SS
-     - 228.6 to 250.6
-     - 228.6 to 250.6
+     - 233.1 to 246.8
+     - 233.1 to 246.8
    * - Slice, worst setup at SS and hold at FF (est.)
-     - +54.3 / +8.5
-     - +16.5 / +8.7
+     - +46.4 / +9.1
+     - +19.3 / +9.1
    * - Top, worst setup at SS and hold at FF (est.)
-     - +45.0 / +9.8
-     - -53.3 / +3.2
+     - +26.8 / +9.7
+     - -44.9 / +7.9
    * - Slice, static drop VDD / VSS
      - 0.41% / 0.40% (2.89 mV)
      - 0.41% / 0.40%
    * - Top, static drop VDD / VSS (est.)
-     - 2.09% / 2.07% (14.7 mV)
-     - 2.10% / 2.07%
+     - 2.09% / 2.06% (14.6 mV)
+     - 2.09% / 2.06%
    * - Instances touched by the ECO, slice / top
      - none
-     - 75 of 853 allowed / 4,707 of 4,707 allowed
+     - 24 of 823 allowed / 5,638 of 6,287 allowed
 
 Pins
 ----
@@ -276,25 +276,25 @@ packet budgets rise from 40% to 50% of the period (376.4 to 470.5 ps at the
 top's ports, and 456 to 551 ps at the slice's, which add 80 ps for the top's
 buffer and wire). The 1,560 metadata pins move from mid-west to the south
 edge, and their runs now reach the northern slices over the full length of
-the column, with repeaters in the channels and no added cycle. The slice
-takes its new budget by 72 threshold-voltage swaps and 3 cells that were
-resized and moved. The top takes the base's buffers off the moved runs and
-adds, moves and resizes repeaters and swaps threshold voltages, exactly at its
-allowance (``eco/touched_instances.txt``).
+the column, with a repeater in every channel and no added cycle. The slice
+takes its new budget by 22 threshold-voltage swaps and 2 resized cells. The
+top takes the base's buffers off the moved runs, adds, moves and resizes
+repeaters and swaps threshold voltages, 5,638 of the 6,287 instances allowed
+(``eco/touched_instances.txt``).
 
 Sign-off's frozen check finds no change in the ports, logic, clock tree,
 other pins or outline of either level. The clock tree comparison of
 ``make handoff`` (``eco/clock_tree.txt``) shows the same clock cells, of the
 same type and at the same place, and every sink on the same leaf, in both
-revisions. The router laid 4 of the top's 603 clock nets anew, and rerouted
+revisions. The router laid 3 of the top's 737 clock nets anew, and rerouted
 neighbours changed the coupling of others, so the top's register arrivals
-move by up to 22 ps. The slice's clock nets are unchanged.
+move by -7.9 to +19.3 ps at SS. The slice's clock nets are unchanged.
 
-The top's ECO revision misses sign-off. Setup at SS misses by 53.3 ps
-(221 endpoints, all on the metadata runs from the south edge), output setup
-on ``md6_ready`` by 4.6 ps, and 9 pins at the far ends of those runs exceed
-the 0.32 ns slew limit. Its views are handed over as they are, and the
-chip team should time the metadata inputs with that in mind.
+The top's ECO revision misses sign-off. Setup at SS misses by 44.9 ps
+(220 endpoints, all on the metadata runs of links 5 to 7 from the south
+edge), and output setup on ``md7_ready`` by 4.6 ps. Hold is met and no pin
+exceeds the slew limit. Its views are handed over as they are, and the chip
+team should time the metadata inputs with that in mind.
 
 Hand-off folder
 ---------------

@@ -445,7 +445,11 @@ register, so the rest of the 95 ps that the sign-off report shows is the
 clock paths' OCV and the uncertainty (design review X1). The same ECO on the
 base laid out again for the shim-length mend (run t73) reads -7.6 ps in the
 flow and -67.2 ps in sign-off, with 14 pins over the slew limit (run e31).
-The ECO revision is not signed off.
+That base has 52,395 instances, so the ECO may touch 6,287, and steps of
+one channel now fit: with a repeater in every channel south of each stage
+(0, 0, 1, 2, 3, 4, 5 and 5 a bit for links 0 to 7, 3,580 repeaters, 5,638
+instances touched) sign-off reads -44.9 ps with no pin over the slew limit
+(run e32). The ECO revision is not signed off.
 
 A base with every stage within about 430 um of the south edge was tried
 (links 2n and 2n + 1 in channel n, runs t59 to t68). Its ECO runs would

@@ -1216,10 +1216,21 @@ commit and was never committed; its record says what it changed.
    * - e32
      - arouca_int_eco
      - c6c3e27
-     - Top ECO on t73 with a repeater in every channel on the md inputs (5,638 of 6,287 touched); sign-off's slack and electrical checks: setup misses on the md runs, no pin over the slew limit
+     - Top ECO on t73 with a repeater in every channel on the md inputs (5,638 of 6,287 touched); whole sign-off: SIGNOFF OPEN arouca_int_eco (29 passed, setup pending), no pin over the slew limit (figures recorded)
      - -44.9 (sign-off); -32.1 (flow)
      - -2,936 (sign-off)
      - +7.9 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s15_shim_length_relayout`
+   * - e33
+     - arouca_int_eco
+     - c2822f2 (scratch)
+     - e32 with the clock nets routed first in the ECO's detailed route; the same 3 clock nets laid anew and the same layout figures; not kept
+     - -32.1 (flow)
+     - -
+     - +4.1 (FF, flow)
      - -
      - 0
      - -

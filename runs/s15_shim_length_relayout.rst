@@ -255,5 +255,24 @@ fell from 67.2 to 44.9 ps and no pin is over the slew limit any more, while
 the flow's own check reads the ECO worse (-32.1 ps on md7_ready), since its
 extraction does not charge the long steps as sign-off does. The setup misses
 stay on the md runs of links 5 to 7, whose stages lie five and six channels
-from the south edge.
+from the south edge. The whole sign-off of e32, with ``--record``::
+
+    SIGNOFF OPEN arouca_int_eco (not signed off): 29 passed; open: slack; not applicable: antenna, rebuilt, faults, record
+
+Its frozen check finds 0 changes in ports, logic, clock tree, pins and
+outline; hold is +7.9 ps at FF and the drop 2.09% / 2.06%. The block's drop
+with se02 is 2.50% / 2.46% (``make block-ir-eco``). The ECO's own checks
+pass but flat timing (setup -19.0 ps at SS, pending): scan shift, SLVT
+share (top 11.1%, block 7.0%) and the floorplan check.
+
+The ECO's route lays 3 of the top's 737 clock nets anew in e32
+(``clknet_4_0_0_clk_core``, ``clknet_4_2_0_clk_core`` and
+``clknet_9_1_0_clk_core``), and the top's register arrivals move by -7.9 to
++19.3 ps at SS against t73. A scratch run (e33, on c2822f2) passed the clock
+nets to the ECO's detailed route as ``-first_nets`` (routed first, giving way
+last), through a hook of its own. It changed nothing: the same three nets
+and the same arrivals. The main route leaves shorts between md runs and those
+clock nets, and the clean-up rounds (``clean_route``) then take the wires off
+every net that a violation names, the clock nets with them. Keeping clock
+nets out of those rounds is the next step; it was not tried.
 
