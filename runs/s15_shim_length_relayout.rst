@@ -1,5 +1,5 @@
 s15, t69 to t73, se02, e29 to e32: both revisions laid out again for the shim-length mend
-========================================================================================
+=========================================================================================
 
 Commit dbe939f changed the header parser: a shim length of 3 (an empty stack)
 is now supported, and a record that would take the shim length past 255
@@ -7,14 +7,14 @@ leaves the packet unsupported (the interface, INT processing). The slice's
 netlist changed, so every level of both revisions was built again from the
 committed scripts. No functional ECO was tried on the routed slice: the flow
 rebuilds the slice in minutes, and a new run keeps the ECO revision's own
-scripts working on a base that `make` rebuilds. The delivered databases of
+scripts working on a base that ``make`` rebuilds. The delivered databases of
 release 1.0 (s10, t47, se01, e28) are superseded by s15, t73, se02 and e32.
 
 Slice (run s15)
 ---------------
 
 The new parser adds one 9-bit sum and compare. Synthesis came out 344 cells
-smaller than s10's, which is the synthesis tool's own variation. The
+smaller than s10's; where the difference comes from was not examined. The
 placement holds (6,039.9 + 1,872.6) / 16,859.4 um2 = 46.93% of the core,
 inside the flow check's band around 46%.
 
