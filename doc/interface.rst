@@ -562,7 +562,8 @@ A load that is taken at a ``clk_tod`` edge while the crossing is idle reaches
 the timestamp in every slice one ``clk_tod`` cycle and three to four core
 cycles later, as the loaded value plus one ``TS_INCREMENT``. For example, with
 ``TS_INCREMENT`` = 1 ns and a load of T, the slices show T + 1, T + 2 and so
-on, and never T. The crossing delay is not compensated. The crossing is a
+on, and never T. The crossing delay is not compensated. A crossing starts at
+the ``clk_tod`` edge after the one that took its load. The crossing is a
 request and acknowledge handshake that takes 6 ``clk_tod`` cycles, so a load
 taken while an earlier one is still crossing waits for it and lands up to 5
 ``clk_tod`` cycles and one core cycle later than it would on an idle crossing.
