@@ -103,14 +103,8 @@ $(eval $(call top_stage,2_pdn,pdn,1_floorplan))
 # on the wires of run t24 BUFx16f took 34 ps off link 6 against BUFx8 (BUFx24: 12 ps).
 export TOP_SPINE_REPEATER := BUFx16f_ASAP7_75t_R
 $(eval $(call top_stage,3_place,place,2_pdn,TOP_SPINE_REPEATER TOP_MD_STAGE_CHANNELS,,$(TOP_SCRIPTS)/scan_stitch.tcl))
-# The trunk's feed buffers stand 18 um into each channel, clear of the strip's port buffers,
-# and a trunk buffer ahead of a tap adds 7 to 22 ps at SS, so a channel more than about
-# half of that ahead of the latest gets one.
-export TOP_CLOCK_FEED_INSET_UM := 18
-export TOP_CLOCK_TAP_STEP_PS := 11
 $(eval $(call top_stage,3_cts,cts,3_place,TOP_CLOCK_ROOT TOP_CLOCK_BUFFERS TOP_CLOCK_MAX_SKEW TOP_SETUP_MARGIN \
-	TOP_HOLD_MARGIN TOP_CLOCK_FEED_INSET_UM TOP_CLOCK_TAP_STEP_PS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clock_trunk.tcl \
-	tools/hooks/top_cts_options.tcl))
+	TOP_HOLD_MARGIN,$(TOP_BOTH_CORNERS),tools/hooks/top_cts_options.tcl))
 # Setup is not repaired on global-route parasitics. There the runs over the slices read
 # two to three times the wire of their routes, and repair strung small cells along them
 # (10,000 to 12,000 cells, run t07); the last setup misses are repaired on the routed top.

@@ -9,96 +9,29 @@ set_wire_rc -clock -layers {M6 M7}
 set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 
-# Trunk and trees
-# The trunk is built here as a balanced binary tree from the mid-west pin to one tap per
-# channel. The tree builder then builds each channel's tree from its tap, reading each
-# slice's insertion delay from its timing view, so the channel's registers come out with
-# the slice's own registers. Left to build the whole column, the builder clustered sinks of
-# neighbouring channels through the strips and balanced every branch to the longest of
-# those detours, which came out 100 ps deeper when the slices' north pins moved (run t69).
+# Trees
+# The builder reads each slice's insertion delay from its timing view, so the top's
+# registers come out at the slices' own registers and the slice clock pins come out
+# early by that much. The tree runs from the mid-west pin in balanced halves along the
+# column; the spread of the slice clock pins is reported below.
 set tree_options [list -root_buf $::env(TOP_CLOCK_ROOT) -buf_list $::env(TOP_CLOCK_BUFFERS)]
 run_hook top_cts_options
-source [file dirname [info script]]/clock_trunk.tcl
-# The spine's port buffers and repeaters stay firm while the channels' trees are built.
-# The gates' trees come first, so that each channel's tree counts the time behind its gates.
-clock_tree_synthesis {*}$tree_options -clk_nets $gated_nets
-clock_tree_synthesis {*}$tree_options -clk_nets [concat [lmap net $tap_nets { $net getName }] clk_tod]
+# The spine's port buffers and repeaters are firm from placement on. While they were firm,
+# the builder made a tree 130 ps deeper (run t24), whose slices missed hold on their packet
+# outputs at FF by 49 ps, and 10,674 hold buffers there cost those outputs 44 ps of setup.
+# They are released for the tree alone.
+set spine_cells [lmap inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+    $inst setPlacementStatus PLACED
+    set inst
+}]
+clock_tree_synthesis {*}$tree_options
+foreach inst $spine_cells { $inst setPlacementStatus FIRM }
 
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Taps evened out
-# Each channel's tree is balanced only within itself, and the channels' registers came out
-# up to 87 ps apart at SS. The port budgets count from the mean arrival of the registers at
-# the ports, so the taps are evened out on those: the md stages' registers. Every tap whose
-# registers lie more than TOP_CLOCK_TAP_STEP_PS ahead of the latest such channel's mean
-# gets one more trunk buffer ahead of it, until none does. The north channel holds no
-# port register and is left as it comes. Only clk_core registers count: the time-of-day
-# registers sit at about 220 ps.
-set top_registers [lmap pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_register_clock == 1"] {
-    if {[string match u_slice_* [get_full_name $pin]]} continue
-    if {[lmap clock [get_property $pin clocks] { get_name $clock }] ne "clk_core"} continue
-    set pin
-}]
-set data_ports [get_ports {md* pkt*}]
-set port_pins [concat [get_fanout -from $data_ports -endpoints_only] [get_fanin -to $data_ports -startpoints_only]]
-set port_names [lsort -unique [lmap pin $port_pins {
-    if {[get_property $pin is_port]} continue
-    get_full_name [get_cells -of_objects $pin]
-}]]
-set port_registers [lmap pin $top_registers {
-    if {[lsearch -sorted $port_names [get_full_name [get_cells -of_objects $pin]]] < 0} continue
-    set pin
-}]
-puts "[llength $port_registers] of [llength $top_registers] top registers at the data ports"
-
-proc channel_means {pins} {
-    global block dbu
-    array set sum {}
-    array set count {}
-    for {set n 0} {$n < 8} {incr n} { set sum($n) 0.0; set count($n) 0 }
-    foreach pin $pins {
-        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-        set n [nearest_channel [expr {[lindex [$inst getLocation] 1] / double($dbu)}]]
-        set sum($n) [expr {$sum($n) + [get_property $pin arrival_max_rise]}]
-        incr count($n)
-    }
-    lmap n {0 1 2 3 4 5 6 7} { expr {$count($n) ? $sum($n) / $count($n) : ""} }
-}
-proc tap_means {} {
-    global top_registers port_registers
-    lmap port [channel_means $port_registers] all [channel_means $top_registers] {
-        expr {$port ne "" ? $port : $all}
-    }
-}
-set port_channels [lmap mean [channel_means $port_registers] { expr {$mean ne ""} }]
-set means [tap_means]
-puts "channel register means [lmap mean $means { format %.1f $mean }] ps"
-set latest [tcl::mathfunc::max {*}[lmap mean $means port $port_channels { expr {$port ? $mean : [continue]} }]]
-for {set round 0} {$round < 8} {incr round} {
-    set delayed 0
-    for {set n 0} {$n < 8} {incr n} {
-        if {$latest - [lindex $means $n] < $::env(TOP_CLOCK_TAP_STEP_PS)} continue
-        set tap [$block findInst clock_tap_$n]
-        set input [[$tap findITerm A] getNet]
-        lassign [$tap getLocation] x y
-        $tap setDoNotTouch 0
-        [$tap findITerm A] disconnect
-        [$tap findITerm A] connect [trunk_buffer clock_tap_${n}_delay$round $input \
-            [expr {$feed_x + 3.0 + $round}] [expr {$y / double($dbu)}]]
-        $tap setDoNotTouch 1
-        set delayed 1
-    }
-    if {!$delayed} break
-    detailed_placement
-    foreach inst $trunk_cells { $inst setPlacementStatus FIRM }
-    set_dont_touch [lmap inst $trunk_cells { $inst getName }]
-    estimate_parasitics -placement
-    set means [tap_means]
-    puts "channel register means after round $round: [lmap mean $means { format %.1f $mean }] ps"
-}
 write_report cts_before_repair.rpt {
     report_clock_latency -include_internal_latency
     report_worst_slack -max
