@@ -1235,3 +1235,168 @@ commit and was never committed; its record says what it changed.
      - 0
      - -
      - :doc:`s15_shim_length_relayout`
+   * - t74
+     - arouca_int
+     - 704a701
+     - Release 1.0's t47 rebuilt to the tree step on s10 rebuilt at the same commit: the same tree (284.6 to 559.7 ps, depth 6 to 13)
+     - +19.2 (tree step)
+     - 0
+     - +10.7 (SS)
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t75
+     - arouca_int
+     - 3f62703
+     - Today's top flow to the tree step on t74's slice views: 3_cts.def byte for byte as t74's
+     - +19.2 (tree step)
+     - 0
+     - +10.7 (SS)
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t76
+     - arouca_int
+     - 704a701 (scratch)
+     - Release 1.0's top flow to the tree step on s15's views: 3_cts.def byte for byte as t73's (386.6 to 637.3 ps, depth 9 to 17)
+     - +26.3 (tree step)
+     - 0
+     - +23.6 (SS)
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t77
+     - arouca_int
+     - 3f62703 (scratch)
+     - Tree split at the column's centre, gate trees first: slice pins 389.1 to 408.5 ps; not carried on
+     - +19.9 (tree step)
+     - 0
+     - +13.0 (SS)
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t78
+     - arouca_int
+     - 3f62703 (scratch)
+     - A tap per channel under the builder's own trunk: slice pins 428.1 to 474.2 ps; not carried on
+     - -35.2 (tree step)
+     - -
+     - -44.0 (SS)
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t79
+     - arouca_int
+     - 3f62703 (scratch)
+     - Hand-built binary trunk, channel trees with the slice pins: taps within 3 ps, slice pins 414.2 to 443.1 ps; not carried on
+     - +37.1 (tree step)
+     - 0
+     - +24.0 (SS)
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t80
+     - arouca_int
+     - 3f62703 (scratch)
+     - t79 with slice pins and divider on the feeds, taps evened out (two counting faults); routed, flat skew 371.2 ps; not kept
+     - +39.7 (flat)
+     - 0
+     - +30.1 (SS, flat)
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t81
+     - arouca_int
+     - 3f62703 (scratch)
+     - t80 with the faults mended, evened out to the latest channel; detailed route did not converge, stopped
+     - -
+     - -
+     - -
+     - 1
+     - 15 to 59
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t82
+     - arouca_int
+     - 3f62703 (scratch)
+     - Taps evened out to the median channel; routed, flat passes (skew 90.7 ps); not kept
+     - +35.5 (flat)
+     - 0
+     - +30.1 (SS, flat)
+     - -
+     - 0
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t83
+     - arouca_int
+     - 3f62703 (scratch)
+     - Evened out to the latest channel, trunk buffers beside the feed; routed, flat slice pins 21.9 ps apart; not kept
+     - +34.6 (flat); +31.2 (flow)
+     - 0
+     - +0.6 (SS, flat)
+     - 1
+     - 0
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - t84
+     - arouca_int
+     - 97770df
+     - Evened out on the md stages' registers; routed, flat hold -2.1 ps at SS; not kept
+     - +39.7 (flat); +41.6 (flow)
+     - 0
+     - -2.1 (SS, flat)
+     - 124
+     - 0
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - e34
+     - arouca_int_eco
+     - 3f62703 (scratch)
+     - Top ECO on t80; flat setup -5.4 ps (md6_data[65]), flat skew failed with t80's
+     - -5.4 (flat)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - e35
+     - arouca_int_eco
+     - 3f62703 (scratch)
+     - Top ECO on t82; flat setup -19.5 ps (pkt_out7_error), skew 108.9 ps
+     - -19.5 (flat)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - e36
+     - arouca_int_eco
+     - 3f62703 (scratch)
+     - Top ECO on t83; flat setup -19.5 ps (md7_ready), hold -8.3 ps at SS
+     - -19.5 (flat)
+     - -
+     - -8.3 (SS, flat)
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
+   * - e37
+     - arouca_int_eco
+     - 97770df
+     - Top ECO on t84; stopped over its allowance (5,609 touched, 5,242 allowed)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - :doc:`t74_clock_tree_depth`
