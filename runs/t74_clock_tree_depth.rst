@@ -121,6 +121,23 @@ step, 12,752 cells added by the routed repair, and flat setup at SS of
        ECO stopped over its allowance: it touches 5,609 instances where
        12% of the leaner top (about 43,700) allows 5,242
 
+The project's flat timing check on t84's base, and the ECO's own stop in
+e37::
+
+    SS: setup 39.7 ps, hold -2.1 ps; across the slice boundary setup into 59.7, setup out of 72.7, hold into 55.8, hold out of 63.7 ps
+    SS: clk_core register skew 86.2 ps (552.6 to 638.8 ps); with the clock gates, 78574 clock pins span 281.1 ps
+    SS: slice clock pins 369.7 367.4 367.0 376.1 368.6 380.5 367.3 361.0 ps, spread 19.5 ps
+    FAIL flow/checks/flat_timing.py: 1 findings
+      SS: hold slack -2.1 ps
+
+    Error: eco_metadata.tcl, 515 the ECO touches 5609 instances, over the 5242 allowed
+
+and on t83's ECO revision (e36)::
+
+    FAIL flow/checks/flat_timing.py: 2 findings
+      SS: setup slack -19.5 ps
+      SS: hold slack -8.3 ps
+
 Two things came out of the trials. First, a shallower tree does not by
 itself lift the ECO revision's flat timing. Flat timing takes its port
 budgets from the mean arrival over all registers, most of them inside the
