@@ -130,7 +130,7 @@ e37::
     FAIL flow/checks/flat_timing.py: 1 findings
       SS: hold slack -2.1 ps
 
-    Error: eco_metadata.tcl, 515 the ECO touches 5609 instances, over the 5242 allowed
+    the ECO touches 5609 instances, over the 5242 allowed
 
 and on t83's ECO revision (e36)::
 
