@@ -51,20 +51,94 @@ foreach entry $macro_list {
 }
 
 # pins
-set corner_gap 2.0
+# Every pin has a fixed place, and each bus lies in bit order, so that a change of the
+# netlist moves no pin. Left to the pin placer, the mended netlist moved 175 of the 192
+# md_data pins, and the top's metadata stages and clock tree followed them (run t74).
+# North pins take every sixth M5 track. In rows of every second track, as the pin placer
+# packed them, the top's runs to eight slices crowded the same 20 um of M7 and global route
+# overflowed (run t85). The packet pins take every third M4 track, which spreads them over
+# the height of both macro rows.
+# The ports of one name in bit order, or of a bit range such as md_data[0:95]
+proc port_bits {pattern} {
+    set low 0
+    set high 1000000
+    regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> pattern low high
+    set entries {}
+    foreach term [[ord::get_db_block] getBTerms] {
+        set name [$term getName]
+        if {$name eq $pattern} {
+            lappend entries [list $name -1]
+        } elseif {[regexp "^${pattern}\\\[(\\d+)\\\]\$" $name -> bit] && $bit >= $low && $bit <= $high} {
+            lappend entries [list $name $bit]
+        }
+    }
+    if {![llength $entries]} { error "no port named $pattern" }
+    lmap entry [lsort -integer -index 1 $entries] {lindex $entry 0}
+}
+
+proc tracks {layer axis} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}
+}
+
+# A row of pins along one edge, from first_um on, one every pitch tracks.
+proc place_row {edge first_um pitch patterns} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set die [[ord::get_db_block] getDieArea]
+    if {$edge eq "north"} {
+        lassign {M5 x {0.024 0.084}} layer axis size
+    } else {
+        lassign {M4 y {0.084 0.024}} layer axis size
+    }
+    set positions [tracks $layer $axis]
+    set track 0
+    while {[lindex $positions $track] < $first_um * $dbu} { incr track }
+    foreach pattern $patterns {
+        foreach name [port_bits $pattern] {
+            if {[info exists ::pin_at($edge,$track)]} {
+                error "$name would share a track with $::pin_at($edge,$track)"
+            }
+            set ::pin_at($edge,$track) $name
+            set ::placed_pin($name) 1
+            set along [expr {double([lindex $positions $track]) / $dbu}]
+            switch $edge {
+                north { set location [list $along [expr {[$die yMax] / double($dbu) - 0.042}]] }
+                west  { set location [list 0.042 $along] }
+                east  { set location [list [expr {[$die xMax] / double($dbu) - 0.042}] $along] }
+            }
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+            incr track $pitch
+        }
+    }
+    set last [expr {double([lindex $positions [expr {$track - $pitch}]]) / $dbu}]
+    puts [format "%s pins %s from %.3f to %.3f um" $edge [lindex $patterns 0] $first_um $last]
+}
+
+# The clock enters at the middle of the north edge, over the slice's clock tree root.
 place_pin -pin_name clk_core -layer M5 -location [list [expr {$die_width / 2}] $die_height] \
     -force_to_die_boundary
-set_io_pin_constraint -pin_names [get_ports pkt_in_*] -region left:*
-set_io_pin_constraint -pin_names [get_ports pkt_out_*] -region right:*
-set north_ports {}
-foreach port [get_ports *] {
-    set name [get_name $port]
-    if {![string match pkt_in_* $name] && ![string match pkt_out_* $name] && $name ne "clk_core"} {
-        lappend north_ports $port
-    }
-}
-set_io_pin_constraint -pin_names $north_ports -region top:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $corner_gap -min_distance 2 -min_distance_in_tracks
+
+# Packet in and out: the low half of the beat toward the south macro row (lanes 0 to 3),
+# the high half toward the north row, the sideband between them. The top's packet pins
+# line up with these.
+place_row west 8.0 3 {pkt_in_data[0:255] pkt_in_valid pkt_in_sop pkt_in_eop pkt_in_empty pkt_in_error
+    pkt_in_credit pkt_in_link pkt_in_data[256:511]}
+place_row east 8.0 3 {pkt_out_data[0:255] pkt_out_valid pkt_out_ready pkt_out_sop pkt_out_sop_segment
+    pkt_out_eop pkt_out_eop_byte pkt_out_error pkt_out_link pkt_out_data[256:511]}
+
+# North edge, west to east: scan, then the register bus over the counters, the parser's
+# configuration, the metadata link over its queue up to the clock pin, and east of the
+# clock the record's fields (timestamp, identifiers, utilization).
+place_row north 2.0 6 {scan_in scan_en scan_out}
+place_row north 8.0 6 {rst_core_n reg_req reg_write reg_addr reg_wdata reg_rdata reg_ack}
+place_row north 30.0 6 {cfg_insert_enable cfg_udp_port}
+place_row north 36.0 6 {md_valid md_ready md_data}
+place_row north 94.2 6 {ts_ns cfg_node_id cfg_port_id_l1 cfg_port_id_l2 tx_util tx_bytes}
+set unplaced [lmap term [[ord::get_db_block] getBTerms] {
+    if {[info exists ::placed_pin([$term getName])] || [$term getName] eq "clk_core"} continue
+    $term getName
+}]
+if {[llength $unplaced]} { error "ports without a pin place: $unplaced" }
 
 # taps and row keep-out around the macros
 set halo $::env(SLICE_MACRO_HALO)

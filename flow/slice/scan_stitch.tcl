@@ -63,7 +63,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
 
     # The chain drives its scan_out port through a buffer, in place of the
-    # tie cell that the RTL's constant left there.
+    # tie cell that the RTL's constant left there. The buffer marks the chain's end, so
+    # repair must keep it: in run s17 it was swapped for two inverters.
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     foreach iterm [$out_net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -80,6 +81,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [location [lindex $ordered end 2]] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
 
     puts $report "chain $chain length [llength $ordered] first [[lindex $ordered 0 2] getName] last [[lindex $ordered end 2] getName]"
 }
