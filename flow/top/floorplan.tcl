@@ -78,46 +78,112 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
     -halo_width_x [expr {4.0 * $site_width / $dbu}] -halo_width_y 0
 
 # Pins
-proc port_names {pattern} {
-    set names {}
+# Every pin has a fixed place and each bus lies in bit order, so that no pin moves with
+# the netlist. The packet pins line up with the slice pins that they meet.
+proc port_bits {pattern} {
+    set entries {}
     foreach term [[ord::get_db_block] getBTerms] {
-        if {[string match $pattern [$term getName]]} { lappend names [$term getName] }
+        set name [$term getName]
+        if {$name eq $pattern} {
+            lappend entries [list $name -1]
+        } elseif {[regexp "^${pattern}\\\[(\\d+)\\\]\$" $name -> bit]} {
+            lappend entries [list $name $bit]
+        }
     }
-    return $names
+    if {![llength $entries]} { error "no port named $pattern" }
+    lmap entry [lsort -integer -index 1 $entries] {lindex $entry 0}
 }
-proc span {low high} {
+
+proc tracks {layer axis low high} {
+    set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    set inside {}
+    foreach position [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}] {
+        if {$position >= $low && $position <= $high} { lappend inside $position }
+    }
+    return $inside
+}
+
+set ::pin_size {M4 {0.084 0.024} M6 {0.069 0.032} M5 {0.024 0.084}}
+proc place_at {name layer x y} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    format "%.3f-%.3f" [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]
+    place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -pin_size [dict get $::pin_size $layer] -force_to_die_boundary
 }
 
+# Packet ports, each at the height of its slice pin
+set west_x [expr {$dbu * 42 / 1000}]
+set east_x [expr {$die_width - $dbu * 42 / 1000}]
 for {set n 0} {$n < 8} {incr n} {
-    set low $slice_y($n)
-    set high [expr {$low + $slice_height}]
-    set_io_pin_constraint -pin_names [port_names pkt_in${n}_*] -region left:[span $low $high]
-    set_io_pin_constraint -pin_names [port_names pkt_out${n}_*] -region right:[span $low $high]
+    foreach term [$block getBTerms] {
+        if {![string match pkt_in${n}_* [$term getName]] && ![string match pkt_out${n}_* [$term getName]]} continue
+        set slice_pin ""
+        foreach iterm [[$term getNet] getITerms] {
+            if {[[[$iterm getInst] getMaster] isBlock]} { set slice_pin $iterm }
+        }
+        if {$slice_pin eq ""} { error "[$term getName] meets no slice pin" }
+        set box [$slice_pin getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        place_at [$term getName] M4 [expr {[string match pkt_in* [$term getName]] ? $west_x : $east_x}] $y
+    }
 }
 
-# Metadata pins enter at mid-west, two links to a channel mouth.
-for {set n 0} {$n < 8} {incr n} {
-    set mouth [expr {2 + $n / 2}]
-    set_io_pin_constraint -pin_names [port_names md${n}_*] -region left:[span $channel_low($mouth) $channel_high($mouth)]
+# Metadata pins enter at mid-west, two links to a channel mouth, the lower link to the
+# south. They take the M4 and M6 tracks of the mouth in turn, from south to north.
+for {set mouth 2} {$mouth < 6} {incr mouth} {
+    set slots {}
+    foreach layer {M4 M6} {
+        foreach y [tracks $layer y $channel_low($mouth) $channel_high($mouth)] { lappend slots [list $layer $y] }
+    }
+    set slots [lsort -integer -index 1 $slots]
+    set names {}
+    foreach link [list [expr {2 * ($mouth - 2)}] [expr {2 * ($mouth - 2) + 1}]] {
+        foreach pattern [list md${link}_data md${link}_valid md${link}_ready md${link}_link] { lappend names {*}[port_bits $pattern] }
+    }
+    if {[llength $names] > [llength $slots]} { error "channel $mouth has [llength $slots] pin tracks for [llength $names] pins" }
+    set spacing [expr {double([llength $slots] - 1) / ([llength $names] - 1)}]
+    set index 0
+    foreach name $names {
+        lassign [lindex $slots [expr {int(round($index * $spacing))}]] layer y
+        place_at $name $layer [expr {[string equal $layer M4] ? $west_x : $dbu * 34 / 1000}] $y
+        incr index
+    }
 }
 
 set middle [expr {$die_height / 2}]
-set_io_pin_constraint -pin_names clk_core -region left:[span [expr {$middle - $dbu}] [expr {$middle + $dbu}]]
+set clock_y [lindex [tracks M6 y $middle [expr {$middle + $dbu}]] 0]
+place_at clk_core M6 [expr {$dbu * 34 / 1000}] $clock_y
 
-# North pins: AXI4-Lite over the west half, time of day over the east half. Left to
-# themselves they gathered at x 60 to 110 um, and the wiring between them and their units
-# overflowed the 12 um north channel there (run t39).
-set west_half [span $slice_x [expr {$slice_x + $slice_width * 45 / 100}]]
-set east_half [span [expr {$slice_x + $slice_width * 55 / 100}] [expr {$slice_x + $slice_width}]]
-set_io_pin_constraint -pin_names [port_names axi_*] -region top:$west_half
-set_io_pin_constraint -pin_names [concat [port_names tod_*] [port_names clk_tod]] -region top:$east_half
-set north {}
-foreach pattern {rst_* scan_*} { lappend north {*}[port_names $pattern] }
-set_io_pin_constraint -pin_names $north -region top:*
+# North pins, each group spread evenly over its span: AXI4-Lite over the west half and
+# the time of day over the east half, by channel and in bit order, the resets between
+# them, and the scan pins over the west strip. Left to themselves the AXI4-Lite pins
+# gathered at x 60 to 110 um, and the wiring between them and their units overflowed the
+# 12 um north channel there (run t39).
+set ::north_y [expr {$die_height - $dbu * 42 / 1000}]
+proc spread_north {patterns low high} {
+    set names {}
+    foreach pattern $patterns { lappend names {*}[port_bits $pattern] }
+    set slots [tracks M5 x $low $high]
+    set spacing [expr {double([llength $slots] - 1) / max(1, [llength $names] - 1)}]
+    set index 0
+    foreach name $names {
+        place_at $name M5 [lindex $slots [expr {int(round($index * $spacing))}]] $::north_y
+        incr index
+    }
+}
+spread_north {axi_aclk axi_awvalid axi_awready axi_awaddr axi_wvalid axi_wready axi_wdata axi_wstrb
+    axi_bvalid axi_bready axi_bresp axi_arvalid axi_arready axi_araddr axi_rvalid axi_rready axi_rdata axi_rresp} \
+    $slice_x [expr {$slice_x + $slice_width * 45 / 100}]
+spread_north {clk_tod tod_valid tod_time} \
+    [expr {$slice_x + $slice_width * 55 / 100}] [expr {$slice_x + $slice_width}]
+spread_north {rst_core_n rst_axi_n rst_tod_n} \
+    [expr {$slice_x + $slice_width * 47 / 100}] [expr {$slice_x + $slice_width * 53 / 100}]
+spread_north {scan_en scan_in scan_out} [expr {2 * $dbu}] [expr {$slice_x - $dbu}]
 
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks -corner_avoidance 2
+set unplaced [lmap term [$block getBTerms] {
+    if {[llength [$term getBPins]]} continue
+    $term getName
+}]
+if {[llength $unplaced]} { error "ports without a pin place: $unplaced" }
 
 # Unit fences
 # Each channel's units are fenced into their channel, and the fences are taken off after
