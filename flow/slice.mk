@@ -54,8 +54,8 @@ slice-synth: $(SLICE_NETLIST)
 # The core holds the scan-swapped cells of the first synthesis (6,631 um2)
 # at 46% of the area left by the macros and their halos (2,447 um2), at
 # about 2:1, on whole rows and sites. Counted as the specification counts
-# it, with the macros over the whole core, the placed slice of run s15 is at
-# 46.93%, inside the one point that the flow check allows.
+# it, with the macros over the whole core, the placed slice of run s17 is at
+# 46.78%, inside the one point that the flow check allows.
 export SLICE_CORE_WIDTH := 183.654
 export SLICE_CORE_HEIGHT := 91.8
 export SLICE_CORE_MARGIN := 1.08

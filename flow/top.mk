@@ -138,8 +138,14 @@ export TOP_SLICE_CLOCK_DELAY_CELLS := BUFx12f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUF
 # A stage's leaf nets have about 20 registers. BUFx2 gave them 100 ps of slew at SS and
 # 60.6 ps at TT, over sign-off's 60 ps (run t36), and BUFx3 66.5 ps at SS.
 export TOP_STAGE_SKEW_CELLS := $(filter-out BUFx2_ASAP7_75t_R,$(TOP_SLICE_CLOCK_DELAY_CELLS))
+# The stages whose ECO runs cross five or six slices get their clock this much later, for
+# the ECO revision's flat timing (run e38). Their outputs to the slices keep over 300 ps.
+export TOP_STAGE_ECO_SKEW_LINKS := 5 6 7
+export TOP_STAGE_ECO_SKEW_PS := 40
+export TOP_STAGE_ECO_SKEW_MIN_REGISTERS := 4
 $(eval $(call top_stage,5_repair,route_repair,5_route,TOP_CLOCK_MAX_SKEW TOP_ROUTED_SETUP_MARGIN TOP_REPAIR_ROUNDS \
-	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_SKEW_TARGET_PS TOP_SLICE_CLOCK_DELAY_CELLS TOP_STAGE_SKEW_CELLS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
+	TOP_REPAIR_HOLD_MARGIN TOP_SKEW_BUFFER TOP_SLICE_CLOCK_STEP_PS TOP_SLICE_CLOCK_SPREAD_PS TOP_STAGE_SKEW_TARGET_PS TOP_SLICE_CLOCK_DELAY_CELLS TOP_STAGE_SKEW_CELLS \
+	TOP_STAGE_ECO_SKEW_LINKS TOP_STAGE_ECO_SKEW_PS TOP_STAGE_ECO_SKEW_MIN_REGISTERS,$(TOP_BOTH_CORNERS),$(TOP_SCRIPTS)/clean_route.tcl tools/hooks/top_route_options.tcl \
 	tools/hooks/top_clock_repair.tcl))
 # The last setup misses go to lower threshold voltage in place, judged at SS alone and with
 # the gap between the router's timing and sign-off's kept in hand. The gap was 17.6 to

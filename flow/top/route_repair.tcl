@@ -115,6 +115,89 @@ proc skew_stages {} {
     puts "$added skew buffers at the metadata stages"
 }
 
+# Useful skew for the ECO revision's runs
+# In the ECO revision the md pins of links 5 to 7 are five or six slices south of their
+# stages, and the ECO may not touch the clock. With the tree of run t86 these stages'
+# registers came about 48 ps before the mean of the block's registers, from which flat
+# timing counts the port budgets, and the ECO revision missed setup there by 33.6 ps
+# (run e38), while the stages' outputs to the slices kept over 360 ps. So each leaf net of
+# these stages' data registers gets the delay cell whose added clock delay at SS comes
+# nearest to TOP_STAGE_ECO_SKEW_PS. Their inputs from the mouth keep over 40 ps of hold at
+# FF in the base, and hold repair follows.
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins { set total [expr {$total + [get_property $pin arrival_max_rise]}] }
+    expr {$total / [llength $pins]}
+}
+
+proc skew_eco_stages {} {
+    set added 0
+    set joined 0
+    foreach link $::env(TOP_STAGE_ECO_SKEW_LINKS) {
+        set registers [get_cells -quiet [list gen_port\\\[$link\\\].u_md_stage.main_data_n* gen_port\\\[$link\\\].u_md_stage.skid_data_n*]]
+        if {![llength $registers]} { error "no data registers at link $link's stage" }
+        set leaves [dict create]
+        foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
+            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        set small {}
+        set buffers {}
+        foreach {net pins} $leaves {
+            if {[string match md*_skew* $net]} continue
+            if {[llength $pins] < $::env(TOP_STAGE_ECO_SKEW_MIN_REGISTERS)} {
+                lappend small $pins
+                continue
+            }
+            set before [mean_arrival $pins]
+            set best {}
+            set best_error Inf
+            foreach cell $::env(TOP_STAGE_SKEW_CELLS) {
+                insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name md${link}_eco_trial -net_name md${link}_eco_trial
+                set trial [get_cells -quiet md${link}_eco_trial*]
+                if {[llength $trial] != 1} { error "no single trial buffer at link $link's stage" }
+                set error [expr {abs([mean_arrival $pins] - $before - $::env(TOP_STAGE_ECO_SKEW_PS))}]
+                remove_buffers [get_full_name $trial]
+                if {$error < $best_error} {
+                    set best $cell
+                    set best_error $error
+                }
+            }
+            insert_buffer -buffer_cell $best -load_pins $pins -buffer_name md${link}_skew -net_name md${link}_skew
+            lappend buffers [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]]
+            puts [format "link %d leaf %s: clock %.1f to %.1f ps, %s" $link $net $before [mean_arrival $pins] $best]
+            incr added
+        }
+
+        # A buffer on a leaf with only a few of these registers delayed them by about half
+        # as much in flat timing as the estimate here said (run e39), so those registers
+        # join the nearest skew buffer's net instead.
+        if {![llength $buffers] && [llength $small]} { error "no skew buffer at link $link's stage for its small leaves" }
+        foreach pins $small {
+            foreach pin $pins {
+                set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+                if {$iterm eq "NULL"} { error "no pin [get_full_name $pin] in the database" }
+                set inst [$iterm getInst]
+                lassign [$inst getLocation] x y
+                set nearest ""
+                set nearest_distance Inf
+                foreach buffer $buffers {
+                    lassign [[[ord::get_db_block] findInst [get_full_name $buffer]] getLocation] bx by
+                    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                    if {$distance < $nearest_distance} {
+                        set nearest $buffer
+                        set nearest_distance $distance
+                    }
+                }
+                set target [[[[ord::get_db_block] findInst [get_full_name $nearest]] findITerm Y] getNet]
+                $iterm disconnect
+                $iterm connect $target
+                incr joined
+            }
+        }
+    }
+    puts "$added skew buffers for the ECO revision's runs, $joined registers of small leaves joined them"
+}
+
 # Slice clock pins
 # The tree is balanced on estimated wires, and after routing and the tree's own repair the
 # slice clock pins of run t32 still spread 20.7 ps at SS, where one BUFx8 step of 28 ps had
@@ -266,6 +349,7 @@ for {set round 1} {$round <= $::env(TOP_REPAIR_ROUNDS)} {incr round} {
     if {$round == 1} {
         balance_slice_clocks
         skew_stages
+        skew_eco_stages
         release_slew_nets
     }
     repair_design
