@@ -6,7 +6,7 @@ them again from the latest layouts with ``flow/pictures.py``, which reads each
 DEF with its LEFs and draws with KLayout's Python module, so they are never
 edited by hand. The copies committed here were drawn from the databases of the
 runs in the table, with
-``make doc-images SLICE_RUN=s10 SLICE_ECO_RUN=se01 TOP_RUN=t47 TOP_ECO_RUN=e28``
+``make doc-images SLICE_RUN=s17 SLICE_ECO_RUN=se03 TOP_RUN=t89 TOP_ECO_RUN=e41``
 (the run names only go into the titles).
 
 .. list-table::
@@ -20,25 +20,25 @@ runs in the table, with
      - The placed slice without wires: logic and registers, the eight
        register files numbered by head buffer lane, and the pins by bus
      - ``build/int_slice/6_final.def``
-     - s10
+     - s17
    * - ``int_slice_eco_place.png``
      - The same for the slice's ECO revision
      - ``build/int_slice/eco/6_final.def``
-     - se01
+     - se03
    * - ``arouca_int_channels.png``
      - The top with the slices as outlines, the top's cells in the channels
        and strips, each link's md stage in its own color, the md pins in
        their link's color, and the M7 wires of the md runs
      - ``build/arouca_int/6_final.def``
-     - t47
+     - t89
    * - ``arouca_int_eco_channels.png``
      - The same for the top's ECO revision
      - ``build/arouca_int/eco/6_final.def``
-     - e28
+     - e41
    * - ``arouca_int_layout.png``
      - The top without labels or runs, small enough for the README
      - ``build/arouca_int/6_final.def``
-     - t47
+     - t89
 
 An md run is every net from an ``md*_data`` or ``md*_valid`` pin through its
 repeaters to the link's stage, and from the stage's last repeater to the
