@@ -31,29 +31,29 @@ arouca_int_eco,timed_endpoints,43099
 arouca_int_eco,wire_length_um,1.39611e+06
 int_slice,bench_head_latency_cycles,8
 int_slice,bench_line_gbps,418.5
-int_slice,cell_area_um2,6517.55
+int_slice,cell_area_um2,6603.37
 int_slice,core_area_um2,16859.4
 int_slice,die_area_um2,17459.1
 int_slice,excepted_endpoints,0
 int_slice,exceptions,2
-int_slice,hold_slack_ns,0.009125
+int_slice,hold_slack_ns,0.007367
 int_slice,period_ns,0.941
-int_slice,power_mw,78.5513
-int_slice,setup_slack_ns,0.046443
+int_slice,power_mw,78.8928
+int_slice,setup_slack_ns,0.024792
 int_slice,synth_cells,32604
 int_slice,timed_endpoints,38226
-int_slice,wire_length_um,355139
+int_slice,wire_length_um,390206
 int_slice_eco,bench_head_latency_cycles,8
 int_slice_eco,bench_line_gbps,418.5
-int_slice_eco,cell_area_um2,6517.58
+int_slice_eco,cell_area_um2,6603.66
 int_slice_eco,core_area_um2,16859.4
 int_slice_eco,die_area_um2,17459.1
 int_slice_eco,excepted_endpoints,0
 int_slice_eco,exceptions,2
-int_slice_eco,hold_slack_ns,0.009125
+int_slice_eco,hold_slack_ns,0.007368
 int_slice_eco,period_ns,0.941
-int_slice_eco,power_mw,78.552
-int_slice_eco,setup_slack_ns,0.019266
+int_slice_eco,power_mw,78.8945
+int_slice_eco,setup_slack_ns,0.031142
 int_slice_eco,synth_cells,32604
 int_slice_eco,timed_endpoints,38226
-int_slice_eco,wire_length_um,355137
+int_slice_eco,wire_length_um,390187
