@@ -10,9 +10,9 @@ HANDOFF_LEVELS := $(SLICE) $(TOP)
 
 # Runs that made the databases in the build folder, for the manifests
 HANDOFF_SLICE_RUN ?= s17
-HANDOFF_TOP_RUN ?= t89
+HANDOFF_TOP_RUN ?= t91
 HANDOFF_SLICE_ECO_RUN ?= se03
-HANDOFF_TOP_ECO_RUN ?= e41
+HANDOFF_TOP_ECO_RUN ?= e43
 
 # Outputs of the final stages that have no rule of their own
 $(SLICE_DIR)/6_final.spef: $(SLICE_DIR)/6_final.odb

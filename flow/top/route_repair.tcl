@@ -333,6 +333,24 @@ proc release_slew_nets {} {
     puts "[llength $released] spine nets over the slew limit released to repair: $released"
 }
 
+# Port buffers of the top's scan inputs
+# The top's own chains were stitched after the ports were buffered, so their scan inputs
+# reach their first registers unbuffered unless repair happens to buffer them. In run t89
+# scan_in[12] was left so, and sign-off's electrical check failed. They get their buffer
+# here rather than at the stitch, where five more cells moved the clock tree (run t90).
+set scan_port_buffers 0
+foreach port [get_ports scan_in*] {
+    set loads {}
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+        if {![string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} { lappend loads $pin }
+    }
+    if {![llength $loads]} continue
+    set name [string map {[ _ ] {}} [get_full_name $port]]_buffer
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $loads -buffer_name $name -net_name ${name}_out
+    incr scan_port_buffers
+}
+puts "$scan_port_buffers scan input ports buffered"
+
 # Repair
 # Cells that repair adds or resizes are placed and routed again; the rest keep their wires.
 # A second round takes what the new wires of the first left over, mostly slew on the runs
