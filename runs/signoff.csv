@@ -1,19 +1,19 @@
 name,figure,value
 arouca_int,bench_head_latency_cycles,8
 arouca_int,bench_line_gbps,418.5
-arouca_int,cell_area_um2,7060.53
+arouca_int,cell_area_um2,6804.15
 arouca_int,core_area_um2,179498
 arouca_int,die_area_um2,179973
 arouca_int,excepted_endpoints,429
 arouca_int,exceptions,8
-arouca_int,hold_slack_ns,0.009715
+arouca_int,hold_slack_ns,0.009272
 arouca_int,max_delays_ns,11.341
 arouca_int,period_ns,0.941
-arouca_int,power_mw,647.75
-arouca_int,setup_slack_ns,0.026794
-arouca_int,synth_cells,15389
+arouca_int,power_mw,649.031
+arouca_int,setup_slack_ns,0.04079
+arouca_int,synth_cells,15653
 arouca_int,timed_endpoints,43099
-arouca_int,wire_length_um,984700
+arouca_int,wire_length_um,870232
 arouca_int_eco,bench_head_latency_cycles,8
 arouca_int_eco,bench_line_gbps,418.5
 arouca_int_eco,cell_area_um2,7113.2
