@@ -12,7 +12,7 @@ HANDOFF_LEVELS := $(SLICE) $(TOP)
 HANDOFF_SLICE_RUN ?= s17
 HANDOFF_TOP_RUN ?= t91
 HANDOFF_SLICE_ECO_RUN ?= se03
-HANDOFF_TOP_ECO_RUN ?= e43
+HANDOFF_TOP_ECO_RUN ?= e44
 
 # Outputs of the final stages that have no rule of their own
 $(SLICE_DIR)/6_final.spef: $(SLICE_DIR)/6_final.odb

@@ -22,13 +22,16 @@ TOP_ECO_SESSION := TOP_OUT=$(TOP_ECO_DIR) TOP_SDC=$(TOP_ECO_SDC) SLICE_LIB_SS=$(
 
 # ECO database
 # Hold on the short md runs is repaired with both corners loaded, keeping this margin.
-export TOP_ECO_HOLD_MARGIN := 5
+export TOP_ECO_HOLD_MARGIN := 8
+# A packet ready input whose hold reads under this in the ECO's session gets a buffer at its
+# slice pin. The session read pkt_out1_ready about 15 ps better than sign-off did (run e43).
+export TOP_ECO_READY_HOLD_PS := 20
 export TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_SL
 $(TOP_ECO_STAMPS)/6_route.sig: $(TOP_DIR)/6_final.odb $(TOP_ECO_SDC) $(TOP_ECO_SLICE_LIBS) FORCE
 	@$(STAMP) $@ --files $(TOP_SCRIPTS)/eco_metadata.tcl $(TOP_SCRIPTS)/common.tcl $(TOP_SCRIPTS)/clean_route.tcl \
 		tools/hooks/top_route_options.tcl $(TOP_ECO_SDC) $(TOP_STAMPS)/6_final.sig $(TOP_ECO_STAMPS)/sdc.sig \
 		$(TOP_ECO_SLICE_LIBS) --env PLATFORM TECH_LEF CELL_LEFS LAYOUT_LIBS_SS LAYOUT_LIBS_FF SLICE_LEF \
-		TOP_ECO_REPEATER TOP_MD_STAGE_CHANNELS TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN --set $(TOP_BOTH_CORNERS)
+		TOP_ECO_REPEATER TOP_MD_STAGE_CHANNELS TOP_FILL_CELLS TOP_ECO_HOLD_MARGIN TOP_ECO_READY_HOLD_PS --set $(TOP_BOTH_CORNERS)
 
 $(TOP_ECO_DIR)/6_route.odb: $(TOP_ECO_STAMPS)/6_route.sig
 	mkdir -p $(@D)

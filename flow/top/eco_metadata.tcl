@@ -279,6 +279,19 @@ foreach name $metadata {
         set net [[$buffer findITerm A] getNet]
         set loads [list [$buffer findITerm A]]
         set channels [lreverse $channels]
+
+        # An output run that the stage's own logic drives starts with a repeater beside
+        # that cell, as the base's runs from a mouth do. Links 3 and 4 have none in the
+        # base, since their stages sit at their mouths, and in run e43 a stage inverter
+        # drove the wire to link 3's first repeater at 0.42 ns of slew in sign-off.
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} { set driver [$pin getInst] }
+        }
+        if {$driver ne "" && ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            lassign [$driver getLocation] start_x start_y
+            set net [add_eco_repeater $net $loads $start_x $start_y md${link}_start_[$buffer getId]]
+        }
     }
     set index 0
     foreach channel $channels {
@@ -391,6 +404,34 @@ set_dont_use $plain_buffers
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN)
 set_dont_use $hold_cells
 unset_dont_use $plain_buffers
+
+# Hold on the packet ready inputs
+# The slice's ECO speeds up its ready path, so its view asks about 72 ps of hold at
+# pkt_out_ready at FF, where the base's asks 37 ps. In run e43 pkt_out1_ready then missed
+# hold at FF by 4.6 ps in sign-off, while this session read about 15 ps more. The slow hold
+# buffers above would cost these inputs 35 to 42 ps of setup (run e17), so a ready input
+# that reads under TOP_ECO_READY_HOLD_PS here gets one small buffer beside its slice pin.
+set ready_buffers 0
+for {set n 0} {$n < 8} {incr n} {
+    set pin [get_pins u_slice_$n/pkt_out_ready]
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $::env(TOP_ECO_READY_HOLD_PS)} continue
+    set old_net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set slice [$block findInst u_slice_$n]
+    set kept [$old_net isDoNotTouch]
+    $slice setDoNotTouch 0
+    $old_net setDoNotTouch 0
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name pkt_out${n}_ready_hold \
+        -net_name pkt_out${n}_ready_hold
+    $old_net setDoNotTouch $kept
+    $slice setDoNotTouch 1
+    touch $old_net
+    touch [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {[$old_net getWire] ne "NULL"} { odb::dbWire_destroy [$old_net getWire] }
+    puts [format "pkt_out%d_ready: hold %.1f ps, one buffer at the slice pin" $n $slack]
+    incr ready_buffers
+}
+puts "$ready_buffers packet ready inputs buffered for hold"
 detailed_placement
 global_route -end_incremental
 foreach inst $locked { $inst setPlacementStatus PLACED }
