@@ -340,10 +340,10 @@ X1 to X3 on the first assignment, Y1 to Y4 on the second (runs t59 to t68).
        buffers in channel 0 turn the first 212 um step into two of 106 um,
        and a repeater in channel 2 on links 5 to 7 splits the next one. That
        brought sign-off's reading from -104.9 to -53.3 ps and its slew
-       misses from 100 pins to 9 (runs e27 and e28). The top laid out again
-       for the shim-length mend has 52,395 instances, and its 12% (6,287)
-       takes a repeater in every channel: -44.9 ps and no slew miss (run
-       e32). The flow's ECO check does not model the extraction.
+       misses from 100 pins to 9 (runs e27 and e28). The top as laid out
+       now has 50,368 instances, and its 12% (6,044) takes a repeater in
+       every channel: -59.0 ps at SS and no slew miss (run e44). The flow's ECO check does not
+       model the extraction.
      - The ECO's sign-off.
      - Open after three attempts (run records t48 to t58 and the ECO
        revision)
@@ -361,8 +361,10 @@ X1 to X3 on the first assignment, Y1 to Y4 on the second (runs t59 to t68).
        and no later than 40 ps after it, with arrivals midway between early
        and late as the mean counts them; runs are sized for 392.5 ps.
      - Stage skew report of the new base; sign-off port skew.
-     - Trial layouts clocked every stage within 7 ps of the mean without
-       delay cells (run t64); no base was signed off
+     - The base clocks the data registers of the stages of links 5 to 7
+       about 40 ps late with delay cells, within 33 ps of the stages' mean
+       (run t91). The ECO revision's flat timing reads -11.9 ps and its
+       sign-off -59.0 ps at SS (run e44)
    * - X2
      - Moderate
      - With links n and n + 4 in channel n, link 4's inputs run 424 um from

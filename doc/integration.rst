@@ -22,11 +22,11 @@ clock tree and every other pin stay as they are.
      - Slice
      - Top
    * - Base
-     - Run s15, sign-off passes
-     - Run t73, sign-off passes
+     - Run s17, sign-off passes
+     - Run t91, sign-off passes
    * - ECO
-     - Run se02, sign-off passes
-     - Run e32, not signed off (setup at SS on the metadata runs from the
+     - Run se03, sign-off passes
+     - Run e44, not signed off (setup at SS on the metadata runs from the
        south edge, see below)
 
 Figures
@@ -45,56 +45,57 @@ view of the register files, and are estimates.
    :header-rows: 1
 
    * - Figure
-     - Base (slice s15, top t73)
-     - ECO (slice se02, top e32)
+     - Base (slice s17, top t91)
+     - ECO (slice se03, top e44)
    * - Top, ``clk_core`` at its registers, SS
-     - 606.3 (579.7 to 641.4)
-     - 609.5 (586.9 to 638.2)
+     - 573.8 (547.2 to 611.1)
+     - 576.6 (549.6 to 613.6)
    * - Top, ``clk_core`` at its registers, TT
-     - 438.1 (422.2 to 475.0)
-     - 440.3 (426.9 to 472.8)
+     - 411.8 (386.9 to 442.3)
+     - 413.8 (384.8 to 444.3)
    * - Top, ``clk_core`` at its registers, FF
-     - 342.1 (327.0 to 378.2)
-     - 344.0 (330.6 to 376.5)
+     - 319.2 (293.0 to 346.1)
+     - 320.8 (291.7 to 348.7)
    * - Top, ``clk_core`` at the slices' clock pins, SS / TT / FF
-     - 398.0 to 406.5 / 289.1 to 293.0 / 222.6 to 232.4
-     - 397.1 to 412.7 / 290.3 to 299.3 / 225.9 to 237.8
+     - 369.7 to 380.0 / 268.5 to 271.7 / 204.8 to 215.1
+     - 368.3 to 384.9 / 268.6 to 275.2 / 207.3 to 217.1
    * - Top, ``axi_aclk`` at its pin, SS / TT / FF
-     - 767.5 / 554.8 / 435.9
-     - 766.6 / 554.1 / 435.4
+     - 634.6 / 455.7 / 353.3
+     - 636.4 / 457.2 / 354.7
    * - Top, ``clk_axi`` at its registers, SS
-     - 617.7 (614.2 to 622.3)
-     - 616.8 (613.3 to 621.3)
+     - 576.7 (575.0 to 578.6)
+     - 578.5 (576.7 to 580.3)
    * - Top, ``clk_tod`` at its registers, SS / TT / FF
-     - 177.7 / 124.7 / 95.0
-     - 177.7 / 124.7 / 95.0
+     - 157.9 / 110.9 / 84.5
+     - 157.9 / 110.9 / 84.5
    * - Slice, ``clk_core`` at its registers, SS / TT / FF
-     - 214.8 / 162.1 / 132.6
-     - 214.8 / 162.1 / 132.6
+     - 210.6 / 156.9 / 127.1
+     - 210.6 / 156.9 / 127.1
    * - Slice, ``clk_core`` at the register files' clock pins, SS
-     - 233.1 to 246.8
-     - 233.1 to 246.8
+     - 229.2 to 241.7
+     - 229.2 to 241.7
    * - Slice, worst setup at SS and hold at FF (est.)
-     - +46.4 / +9.1
-     - +19.3 / +9.1
+     - +24.8 / +7.4
+     - +31.1 / +7.4
    * - Top, worst setup at SS and hold at FF (est.)
-     - +26.8 / +9.7
-     - -44.9 / +7.9
+     - +40.8 / +9.3
+     - -59.0 / +5.7
    * - Slice, static drop VDD / VSS
      - 0.41% / 0.40% (2.89 mV)
      - 0.41% / 0.40%
    * - Top, static drop VDD / VSS (est.)
-     - 2.09% / 2.06% (14.6 mV)
-     - 2.09% / 2.06%
+     - 2.48% / 2.17% (17.4 mV)
+     - 2.41% / 2.11%
    * - Instances touched by the ECO, slice / top
      - none
-     - 24 of 823 allowed / 5,638 of 6,287 allowed
+     - 39 of 844 allowed / 5,496 of 6,044 allowed
 
 Pins
 ----
 
-Every signal pin of the top lies on the die's edge. The supply pins are the
-M9 straps over the whole height.
+Every signal pin of the top lies on the die's edge, at a place that the
+floorplan script fixes, and each bus lies in bit order from south to north or
+from west to east. The supply pins are the M9 straps over the whole height.
 
 .. list-table::
    :header-rows: 1
@@ -106,29 +107,46 @@ M9 straps over the whole height.
    * - ``pkt_in{n}_*`` (data, valid, sop, eop, empty, error, credit, link)
      - West
      - M4
-     - Beside slice n, from y = 12 um (port 0) to 830 um (port 7)
-   * - ``pkt_out{n}_*`` (data, valid, sop, eop, sop_segment, eop_byte,
-       error, ready, link)
+     - Beside slice n, level with the slice's pins: ``data[0:255]`` from
+       8.0 um above the slice's south edge, the sideband, then
+       ``data[256:511]``, every 144 nm; y = 18.4 um (port 0) to 834.6 um
+       (port 7)
+   * - ``pkt_out{n}_*`` (data, valid, ready, sop, sop_segment, eop,
+       eop_byte, error, link)
      - East
      - M4
-     - Beside slice n, from y = 20 to 822 um
+     - Beside slice n in the same order, y = 18.4 to 834.9 um
    * - ``md{n}_*`` (data, valid, ready, link), base
      - West
      - M4, M6
-     - Mid-west, y = 316 to 645 um
+     - Mid-west, two links to a channel mouth (links 0 and 1 in channel 2
+       up to 6 and 7 in channel 5), the lower link to the south, y = 316.2
+       to 645.3 um
    * - ``md{n}_*``, ECO
      - South
      - M5
-     - x = 2.0 to 207.9 um
+     - x = 2.0 to 207.9 um, in the west-to-east order of the registers that
+       they feed
    * - ``clk_core``
      - West
      - M6
-     - y = 429.6 um, mid-west
-   * - ``axi_*``, ``axi_aclk``, ``rst_*``, ``clk_tod``, ``tod_*``,
-       ``scan_en``, ``scan_in``, ``scan_out``
+     - y = 428.7 um, mid-west
+   * - ``axi_aclk``, ``axi_*`` (by channel: aw, w, b, ar, r)
      - North
-     - M5, M7
-     - x = 2 to 208 um
+     - M5
+     - x = 12.1 to 95.7 um
+   * - ``rst_core_n``, ``rst_axi_n``, ``rst_tod_n``
+     - North
+     - M5
+     - x = 99.5 to 110.6 um
+   * - ``clk_tod``, ``tod_valid``, ``tod_time``
+     - North
+     - M5
+     - x = 114.3 to 197.9 um
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - North
+     - M5
+     - x = 2.0 to 11.1 um
    * - VDD, VSS
      - Over the die
      - M9
@@ -178,7 +196,7 @@ Scan
 
 The block has 13 chains, shifted at 100 MHz with ``scan_en`` high. The
 lengths below are the flops between ``scan_in[k]`` and ``scan_out[k]``, as
-the scan shift simulation of run t73 (with slice s15) counted them. The ECO
+the scan shift simulation of run t91 (with slice s17) counted them. The ECO
 revision adds no flop and changes no chain.
 
 .. list-table::
@@ -337,7 +355,7 @@ level.
 
 The run names in the manifests come from ``HANDOFF_SLICE_RUN``,
 ``HANDOFF_TOP_RUN``, ``HANDOFF_SLICE_ECO_RUN`` and ``HANDOFF_TOP_ECO_RUN``
-(s15, t73, se02 and e32 by default), so a new layout is handed over with, for
-example, ``make handoff HANDOFF_TOP_RUN=t74``. The target fails if a view is
+(s17, t91, se03 and e44 by default), so a new layout is handed over with, for
+example, ``make handoff HANDOFF_TOP_RUN=t92``. The target fails if a view is
 missing or empty. ``build/handoff/work`` holds the sessions' logs and clock
 figures and is not part of the hand-off.

@@ -188,7 +188,15 @@ A link's inputs reach its stage from up to two slices away, while the stage's
 outputs to its slice cross at most one slice and have far more to spare. Where a
 leaf net of a stage's data registers has inputs within the repair margin,
 those registers get a clock buffer of their own, of the size that leaves the
-most slack on both sides, which moves that time to the input side.
+most slack on both sides, which moves that time to the input side. The
+stages of links 5 to 7 get such buffers in any case, of the size that comes
+nearest to 40 ps at SS, because in the ECO revision their inputs come from
+the south edge, five or six slices away, and the ECO may not touch the clock.
+Their md inputs from the mouth keep over 40 ps of hold at FF in the base, and
+the outputs to the slices over 300 ps of setup. The few registers of a leaf
+that holds fewer than four of them join the nearest of these buffers instead,
+since a buffer on so light a leaf gave about half its estimated delay (run
+e39).
 In the slice the SRAM clock pins hang on the
 register tree, not on a separate macro tree. Skew over every register of the
 block (flops and register files, clock gates aside) is held within 100 ps, as
@@ -231,9 +239,9 @@ Slice
      - 46% with the macros counted: (3,640 + 1,872) / 0.46 = 11,980 um2
    * - Core (estimate)
      - 156 x 77 um
-   * - Core (built, run s15)
-     - 183.65 x 91.80 um: 46.93% at placement with scan flops and macros
-       counted, 50.0% routed (sign-off)
+   * - Core (built, run s17)
+     - 183.65 x 91.80 um: 46.78% at placement with scan flops and macros
+       counted, 50.5% routed (sign-off)
    * - Core (tried, runs s11 and s12)
      - 187.60 x 91.80 um: 45.8% at placement; not kept
    * - Layers
@@ -243,8 +251,8 @@ The first synthesis gave about 33,000 cells per slice instead of 26,000
 (about 6,600 um2 of cells after scan and repair), so the core was sized again
 at 183.65 x 91.80 um (die 185.81 x 93.96 um), still about 2 to 1. The 46% is
 counted on the placed slice with its scan flops, standard cells and macros
-over the core: (6,039.9 + 1,872.6) / 16,859.4 um2 = 46.93% (run s15), inside
-the one point that the flow check allows. Sign-off reads 50.0% on the routed
+over the core: (6,014.2 + 1,872.6) / 16,859.4 um2 = 46.78% (run s17), inside
+the one point that the flow check allows. Sign-off reads 50.5% on the routed
 slice, with the cells that repair and the clock tree add. A core of 187.60 um
 (45.8% placed) signed off too but was not kept, because the top laid out for
 it did not route (runs t59 to t68).
@@ -257,26 +265,62 @@ east edge, next to their registers. Everything else (metadata, timestamp,
 configuration, register bus, reset, scan and the clock, at the centre) is on
 the north edge.
 
+Every slice pin has a fixed place, given by the floorplan script, and each bus
+lies in bit order. On the west and east edges the low half of the beat faces
+the south row of macros (lanes 0 to 3) and the high half the north row, with
+the sideband between the halves. On the north edge the groups follow the
+units that they meet, west to east. The pins are not left to the pin placer,
+since its order follows the netlist, and a pin that moves takes the top's
+stages and clock tree with it (run t74).
+
 .. list-table:: Slice pins per edge
    :header-rows: 1
 
    * - Edge
-     - Pins
-     - Length
-     - Mean pitch
+     - Pins, in order
+     - Span
+     - Pitch
    * - West
-     - 524 (packet in, credit, link)
-     - 77 um
-     - 147 nm, three M4 tracks
+     - ``pkt_in_data[0:255]``, valid, sop, eop, empty, error, credit, link,
+       ``pkt_in_data[256:511]`` (524), from south to north
+     - y = 8.0 to 83.3 um
+     - 144 nm, three M4 tracks
    * - East
-     - 525 (packet out, ready, link)
-     - 77 um
-     - 147 nm
-   * - North
-     - about 500 (metadata 194, timestamp 64, configuration 129, register bus
-       75, utilization, reset, scan, clock)
-     - 156 um
-     - 312 nm, six M5 tracks
+     - ``pkt_out_data[0:255]``, valid, ready, sop, sop_segment, eop,
+       eop_byte, error, link, ``pkt_out_data[256:511]`` (525)
+     - y = 8.0 to 83.6 um
+     - 144 nm
+   * - North, scan
+     - ``scan_in``, ``scan_en``, ``scan_out`` (17)
+     - x = 2.0 to 6.6 um
+     - 288 nm, six M5 tracks
+   * - North, register bus over the counters
+     - ``rst_core_n``, ``reg_req``, ``reg_write``, ``reg_addr``,
+       ``reg_wdata``, ``reg_rdata``, ``reg_ack`` (72)
+     - x = 8.0 to 28.5 um
+     - 288 nm
+   * - North, parser configuration
+     - ``cfg_insert_enable``, ``cfg_udp_port`` (17)
+     - x = 30.0 to 34.6 um
+     - 288 nm
+   * - North, metadata over its queue
+     - ``md_valid``, ``md_ready``, ``md_data`` (194)
+     - x = 36.0 to 91.6 um
+     - 288 nm
+   * - North, clock
+     - ``clk_core``
+     - x = 92.9 um
+     - 
+   * - North, record fields
+     - ``ts_ns``, ``cfg_node_id``, ``cfg_port_id_l1``, ``cfg_port_id_l2``,
+       ``tx_util``, ``tx_bytes`` (183)
+     - x = 94.2 to 146.7 um
+     - 288 nm
+
+The north pins take every sixth M5 track so that the top's runs to the
+slices spread over the M7 tracks above them. On every second track the runs
+of several links crowded the same 20 um of M7 over a slice, and the top's
+global route overflowed (run t85).
 
 Top
 ~~~
@@ -358,10 +402,13 @@ those of links 3 and 4 none. The densest M7 cut over a
 slice carries about 600 of 2,904 tracks (21%, over slice 6), where the stages
 of links 4 to 7 in channel 3 needed about 1,550.
 
-The AXI4-Lite pins take the west 45% of the north edge and the time-of-day
-pins the east 45%. Left to the pin placer they gathered at x 60 to 110 um,
-and the wiring between them and their units, spread along the north channel,
-overflowed it there (runs t39 and t41).
+The AXI4-Lite pins are spread evenly over the west 45% of the north edge, by
+channel and in bit order, and the time-of-day pins over the east 45%, so that
+the wiring between them and their units, spread along the north channel, does
+not crowd one part of it. Gathered at x 60 to 110 um it overflowed the channel
+there (runs t39 and t41). Every other pin of the top also has a fixed place:
+the packet pins level with the slice pins that they meet and the md pins in
+bit order at their mouths (see the integration notes).
 
 Each link's port buffers stand at its pins, just east of the west strip. Every
 bit gets a repeater where it turns from the mouth's channel onto M7, straight
@@ -396,60 +443,35 @@ In the ECO revision the md pins move to the south edge, the port buffers move
 into channel 0, and no flop moves. The runs go straight north on M7
 to the same stages, so the northern links run most of the block's length:
 about 745 um to the stages of links 6 and 7 in channel 6, against about 110 um
-to link 0's. Repeaters can stand only in channels, 106 um apart. On the routed
-base a BUFx16f step of 106 um of M7 costs about 62 ps at SS, mostly the cell's
-own delay, and a step of two channel pitches (212 um) at least 86 ps, since
-the wire's own delay grows with the square of its length. With a repeater in
-every odd channel south of the stage, the run to channel 6 takes about 320 ps
-(three steps of 212 um and one of 106 um) of the 465 ps that the 45% budget,
-the uncertainty and 5% OCV leave, before the stage's input logic, the
-register's setup and sign-off's slower extraction of long runs. The md valid
-pins no longer feed the stages' bank enables, so each input bit has a single
-register load. Links 0 to 7 take 0, 0, 1, 1, 2, 2, 3 and 3 repeaters a bit.
-The reserved md data bits 15 to 0 are read by nothing and have no buffer, so
-1,432 port buffers move and about 2,150 repeaters are added, some 3,600
-instances against the 12% allowed (about 6,300 of the top's 52,400). The
-base's turn and crossing repeaters of the md runs are taken out. The densest
-cut in the ECO is over slice 0, where all eight links pass (1,432 runs, 49%
-of the M7 tracks).
+to link 0's. Repeaters can stand only in channels, 106 um apart. Sign-off
+extracts a step of M7 as one resistor with most of the coupling at its far
+end, where a 212 um step took 138 to 153 ps against about 40 ps for a 106 um
+step, so every bit gets a repeater (BUFx12f in SLVT) in each channel south of
+its stage's channel: 0, 0, 1, 2, 3, 4, 5 and 5 a bit for links 0 to 7, 3,580
+repeaters. The port buffers stand in channel 0 rather than under their pins,
+so that the driver outside takes each run's first 106 um. The ready and link
+outputs, which start at a stage's own logic, get a repeater in every channel,
+and one beside the driving cell where the base has none (links 3 and 4,
+whose stages sit at their mouths). The slice's ECO speeds up its ready path,
+so its view asks more hold at ``pkt_out_ready``, and a ready input short of
+hold gets one small buffer at its slice pin.
+The md valid pins no longer feed the stages' bank enables, so each input bit
+has a single register load, and the reserved md data bits 15 to 0 are read
+by nothing and have no buffer. The base's turn and crossing repeaters and its
+hold buffers on the long runs are taken out, and hold on the short runs of
+links 0 and 1 is repaired with the kit's two slowest hold buffers. The ECO
+touches 5,316 of the 6,044 instances that 12% of the top's 50,368 allows,
+and SLVT swaps on the worst paths bring that to 5,496 (run e44). The densest
+cut is over slice 0, where all eight links pass (1,432 runs, 49% of the M7
+tracks).
 
-The routed ECO bears the estimate out for the runs, 312 to 368 ps from the
-pin to channel 5, and takes the base's hold buffers off the long runs, but
-the inputs of links 4, 6 and 7 still miss setup at SS by up to 108.5 ps
-(run e09). Their stages are clocked about 95 ps ahead of the mean arrival
-that the budget counts from, and the ECO may change no clock. A stage built
-for the long runs (two banks that take turns, each behind a single select)
-on a base that clocked the banks of links 4 to 7 up to 30 ps late brought the
-flow's reading to -22.8 ps (run e17), but its base failed sign-off's slew
-check and it was taken back. Sign-off's extraction reads each 212 um step of
-M7 as one resistor with most of the coupling at its far end, 50 to 90 ps
-slower than the flow, and read the same ECO at -102.5 ps. On the base as
-built, the ECO with the base's buffers taken off the long runs, BUFx12f
-repeaters and SLVT swaps up to the allowance reads -44.0 ps in the flow and
--104.9 ps in sign-off, with 100 pins over the slew limit (run e18). Steps of
-one channel would suit that extraction, but on links 4 to 7 they need about
-1,400 more instances than the 12% allows (design review, V2 and D9). A
-spacing rule on the runs did not route (run e19), and their long steps over
-slices 2 to 5 already lie two tracks apart. With the port buffers in channel
-0 the driver outside takes each run's first 106 um and the port buffer the
-next 106 um, where run e18 had one 212 um step from channel S. The ready and
-link outputs, which start at a stage's own logic, get a repeater in every
-channel. Links 5 to 7 get one more repeater, in channel 2, and the hold
-repair on links 0 and 1 uses the kit's two slowest hold buffers, which takes
-367 instances instead of 645. That ECO reads -16.3 ps in the flow and
--53.3 ps in sign-off, with 9 pins over the slew limit (run e28). The run of
-link 6 then takes about 445 ps from the pin to its register, where the 45%
-budget, the uncertainty and 5% OCV on both clock paths leave about 393 ps.
-The base's tree clocks that register only 17 ps ahead of the reference
-register, so the rest of the 95 ps that the sign-off report shows is the
-clock paths' OCV and the uncertainty (design review X1). The same ECO on the
-base laid out again for the shim-length mend (run t73) reads -7.6 ps in the
-flow and -67.2 ps in sign-off, with 14 pins over the slew limit (run e31).
-That base has 52,395 instances, so the ECO may touch 6,287, and steps of
-one channel now fit: with a repeater in every channel south of each stage
-(0, 0, 1, 2, 3, 4, 5 and 5 a bit for links 0 to 7, 3,580 repeaters, 5,638
-instances touched) sign-off reads -44.9 ps with no pin over the slew limit
-(run e32). The ECO revision is not signed off.
+The run of link 6 takes about 445 ps from its pin to its register, where the
+45% budget, the uncertainty and 5% OCV on both clock paths leave about
+393 ps (design review X1). The ECO may change no clock, so the base clocks
+the data registers of the stages of links 5 to 7 about 40 ps late (see
+Clocks), which their outputs to the slices can spare. Sign-off
+reads -59.0 ps at SS on ``md7_data[29]`` on the ECO revision (run e44), and flat timing -11.9 ps. The
+ECO revision is not signed off.
 
 A base with every stage within about 430 um of the south edge was tried
 (links 2n and 2n + 1 in channel n, runs t59 to t68). Its ECO runs would
@@ -475,8 +497,13 @@ top has its own rails and M5 straps in the channels and strips, M8 and M9
 straps, and via stacks through M7 onto the slices' M6 pins. The top's M5 pairs
 keep 0.15 um from the slices' M5 pins on their north edge: each pair moves
 from its place on the 5.4 um pitch to the nearest clear place, and where the
-metadata pins leave none within half a pitch (five places between 57 and
-90 um) the pair is left out. Feed points are
+slice's pin rows leave none within half a pitch the pair stops 2.16 um short
+of the slice's edge. The north pin rows, every sixth M5 track from x 2 to
+147 um of the slice, leave no such gap, so 20 of the 39 pairs stop short,
+and the top's worst VDD drop (2.48% of its 2.5% share, run t91) lies in the
+rows of channel 5 just above slice 5's metadata pins. Gaps in the slice's
+pin rows at the top's strap places would let those pairs through. Feed
+points are
 the bump pads (about 16 um, taken as areas on the M9 straps) of a staggered
 array with each rail's bumps at most 50 um apart. A single feed point per bump
 read 2.7% of drop at 1.6 W/mm2 on this kit, while pad areas read about half of
@@ -587,13 +614,12 @@ Sizes and the ECO allowance
 The top's limit plans 24,000 cells of synthesized logic, against which the
 top synthesizes to 15,389. The placed top holds more: the 10,022 packet and
 metadata port buffers, the spine's repeaters, the clock tree and the hold and
-repair buffers, 52,395 cells in the final netlist of run t73 (taps and fill
-aside), about 17,500 of them hold buffers. The ECO's 12% is taken of those,
-6,287, and the metadata change needs about 3,600 of them for its pins, port
-buffers and repeaters (see Metadata spine). Hold buffers on the short runs of
-links 0 and 1 and behind the stages' skid registers and the SLVT swaps of
-the last misses take most of the rest (477 and 176 in run e31). The slice's
-ECO may touch 2% of its 41,156 instances, 823.
+repair buffers, 50,368 cells in the final netlist of run t91 (taps and fill
+aside), 19,001 of them hold buffers. The ECO's 12% is taken of those,
+6,044, and the metadata change touches 5,496 of them for its pins, port
+buffers, repeaters and the hold buffers that it takes out and adds (see
+Metadata spine), SLVT swaps included. The slice's ECO may touch 2% of its
+42,247 instances, 844.
 
 ``RECORD_WORDS`` sets the record's longest length and moves the slice's size
 the most. It started at 12, which serves every combination of the nine

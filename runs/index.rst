@@ -1400,3 +1400,179 @@ commit and was never committed; its record says what it changed.
      - -
      - -
      - :doc:`t74_clock_tree_depth`
+   * - s16
+     - int_slice
+     - b8fde96 (scratch: north pins on every second track)
+     - Slice with every pin at a fixed place in bit order, north groups on every second M5 track; routed
+     - +38.2 (flow)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - t85
+     - arouca_int
+     - 0f887a7 (scratch: slices of s16)
+     - Top on s16: tree 304.1 to 547.4 ps; global route overflowed at x 60 to 80 um over slices 2 to 6 (11,223 tracks, 3,558 after repair); stopped
+     - -138.8 (global route)
+     - -225.1
+     - +16.8
+     - 3,558
+     - -
+     - -
+     - :doc:`s16_fixed_pins`
+   * - s17
+     - int_slice
+     - b8fde96
+     - Slice pins at fixed places, north groups on every sixth M5 track; whole sign-off: SIGNOFF PASS int_slice (figures recorded)
+     - +24.8 (sign-off); +19.1 (flow)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 6,603 (sign-off)
+     - :doc:`s16_fixed_pins`
+   * - se03
+     - int_slice_eco
+     - b8fde96
+     - Slice ECO on s17 (39 of 844 allowed); whole sign-off: SIGNOFF PASS int_slice_eco (figures recorded)
+     - +31.1 (sign-off)
+     - 0
+     - +7.4 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - t86
+     - arouca_int
+     - 0f887a7
+     - Top on s17 with its own pins at fixed places: tree 359.0 to 610.9 ps, 4,951 hold buffers in the tree step; flat setup +19.1 ps
+     - +52.4 (flow)
+     - 0
+     - +9.6 (FF)
+     - 2
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - e38
+     - arouca_int_eco
+     - 0f887a7
+     - Top ECO on t86 (5,800 of 5,800 touched with SLVT swaps); flat setup -33.6 ps (md6_data[157]), 199 endpoints of links 5 to 7
+     - -33.6 (flat)
+     - -
+     - +9.5 (FF, flat)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - t87
+     - arouca_int
+     - 0f887a7 (scratch: 35 ps of stage skew, a buffer on every leaf)
+     - t86 with 35 ps of skew on the stages of links 5 to 7 (125 buffers)
+     - +43.2 (flow)
+     - 0
+     - +9.6 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - e39
+     - arouca_int_eco
+     - 0f887a7 (scratch base t87)
+     - Top ECO on t87; flat setup -17.6 ps (md6_data[157], alone on its leaf)
+     - -17.6 (flat)
+     - -
+     - +9.6 (FF, flat)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - t88
+     - arouca_int
+     - 0f887a7 (scratch: 35 ps, small leaves joined)
+     - t87 with the registers of leaves under four joined to the nearest skew buffer (102 buffers, 41 registers)
+     - +43.2 (flow)
+     - 0
+     - +9.6 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - e40
+     - arouca_int_eco
+     - 0f887a7 (scratch base t88)
+     - Top ECO on t88; flat setup -13.7 ps (md6_data[155])
+     - -13.7 (flat)
+     - -
+     - +9.6 (FF, flat)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - t89
+     - arouca_int
+     - 0415a90
+     - t88 at 40 ps of stage skew (102 buffers, 41 registers joined); flat setup +19.1 ps; whole sign-off stopped after electrical failed on scan_in[12] (no port buffer)
+     - +60.1 (flow)
+     - 0
+     - +9.6 (FF)
+     - 0
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - e41
+     - arouca_int_eco
+     - 0415a90
+     - Top ECO on t89 (5,312 of 6,043 touched); flat setup -8.2 ps (md6_data[156])
+     - -8.2 (flat)
+     - -
+     - +9.6 (FF, flat)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - t90
+     - arouca_int
+     - 0415a90 (scratch: scan input port buffers at the stitch)
+     - Tree moved (367.8 to 625.7 ps); flat hold -3.2 ps at SS, slice clock pins 22.3 ps apart at FF; stopped, its ECO (e42) stopped
+     - +27.1 (flow)
+     - 0
+     - +10.2 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - t91
+     - arouca_int
+     - 291d7af
+     - t89 with scan_in[12]'s port buffer added in the routed repair; flat setup +19.1 ps, hold +9.6 ps; whole sign-off: SIGNOFF PASS arouca_int (figures recorded)
+     - +40.8 (sign-off); +60.3 (flow)
+     - 0
+     - +9.3 (FF)
+     - 0
+     - 0
+     - 6,804 (sign-off)
+     - :doc:`s16_fixed_pins`
+   * - e43
+     - arouca_int_eco
+     - 291d7af
+     - Top ECO on t91 (5,312 of 6,044 touched); flat setup -6.8 ps (md6_data[156]); whole sign-off stopped after its timing checks: setup -43.4 ps at SS, but 2 pins over the slew limit and hold -2.8 ps (SS) and -4.6 ps (FF)
+     - -43.4 (sign-off); -6.8 (flat)
+     - -
+     - -4.6 (FF)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`
+   * - e44
+     - arouca_int_eco
+     - 9703dc3
+     - e43 with a start repeater on the output runs of links 3 and 4 and a buffer at three slices' pkt_out_ready pins (5,496 of 6,044 touched with its SLVT swaps); flat setup -11.9 ps (md6_data[151]); whole sign-off: SIGNOFF OPEN arouca_int_eco (29 passed, setup pending), hold met, no pin over the slew limit (figures recorded)
+     - -59.0 (sign-off); -11.9 (flat)
+     - -1,368 (sign-off)
+     - +5.4 (SS)
+     - -
+     - 0
+     - -
+     - :doc:`s16_fixed_pins`

@@ -16,19 +16,19 @@ arouca_int,timed_endpoints,43099
 arouca_int,wire_length_um,870232
 arouca_int_eco,bench_head_latency_cycles,8
 arouca_int_eco,bench_line_gbps,418.5
-arouca_int_eco,cell_area_um2,7113.2
+arouca_int_eco,cell_area_um2,6827.8
 arouca_int_eco,core_area_um2,179498
 arouca_int_eco,die_area_um2,179973
 arouca_int_eco,excepted_endpoints,429
 arouca_int_eco,exceptions,8
-arouca_int_eco,hold_slack_ns,0.007908
+arouca_int_eco,hold_slack_ns,0.005366
 arouca_int_eco,max_delays_ns,11.341
 arouca_int_eco,period_ns,0.941
-arouca_int_eco,power_mw,648.412
-arouca_int_eco,setup_slack_ns,-0.04488
-arouca_int_eco,synth_cells,15389
+arouca_int_eco,power_mw,649.737
+arouca_int_eco,setup_slack_ns,-0.059011
+arouca_int_eco,synth_cells,15653
 arouca_int_eco,timed_endpoints,43099
-arouca_int_eco,wire_length_um,1.39611e+06
+arouca_int_eco,wire_length_um,1.33933e+06
 int_slice,bench_head_latency_cycles,8
 int_slice,bench_line_gbps,418.5
 int_slice,cell_area_um2,6603.37

@@ -6,7 +6,7 @@ them again from the latest layouts with ``flow/pictures.py``, which reads each
 DEF with its LEFs and draws with KLayout's Python module, so they are never
 edited by hand. The copies committed here were drawn from the databases of the
 runs in the table, with
-``make doc-images SLICE_RUN=s17 SLICE_ECO_RUN=se03 TOP_RUN=t89 TOP_ECO_RUN=e41``
+``make doc-images SLICE_RUN=s17 SLICE_ECO_RUN=se03 TOP_RUN=t91 TOP_ECO_RUN=e44``
 (the run names only go into the titles).
 
 .. list-table::
@@ -30,15 +30,15 @@ runs in the table, with
        and strips, each link's md stage in its own color, the md pins in
        their link's color, and the M7 wires of the md runs
      - ``build/arouca_int/6_final.def``
-     - t89
+     - t91
    * - ``arouca_int_eco_channels.png``
      - The same for the top's ECO revision
      - ``build/arouca_int/eco/6_final.def``
-     - e41
+     - e44
    * - ``arouca_int_layout.png``
      - The top without labels or runs, small enough for the README
      - ``build/arouca_int/6_final.def``
-     - t89
+     - t91
 
 An md run is every net from an ``md*_data`` or ``md*_valid`` pin through its
 repeaters to the link's stage, and from the stage's last repeater to the
