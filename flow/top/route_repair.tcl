@@ -66,6 +66,17 @@ proc stage_slacks {registers} {
         [worst_pin_slack [get_pins -of_objects $registers -filter "name == QN"]]
 }
 
+# Puts cell on the clock pins alone, evaluates script in the caller, takes the cell out
+# again and returns what the script gave.
+proc trial_delay_cell {cell pins name script} {
+    insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name
+    set trial [get_cells -quiet $name*]
+    if {[llength $trial] != 1} { error "no single trial buffer $name" }
+    set result [uplevel 1 $script]
+    remove_buffers [get_full_name $trial]
+    return $result
+}
+
 proc skew_stages {} {
     if {![llength $::env(TOP_STAGE_SKEW_CELLS)]} { error "no delay cells for the stages' skew" }
     set added 0
@@ -85,11 +96,7 @@ proc skew_stages {} {
             set least {}
             set least_gain Inf
             foreach cell $::env(TOP_STAGE_SKEW_CELLS) {
-                insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name md${link}_skew_trial -net_name md${link}_skew_trial
-                set trial [get_cells -quiet md${link}_skew_trial*]
-                if {[llength $trial] != 1} { error "no single trial buffer at link $link's stage" }
-                lassign [stage_slacks $cells] trial_input trial_output
-                remove_buffers [get_full_name $trial]
+                lassign [trial_delay_cell $cell $pins md${link}_skew_trial {stage_slacks $cells}] trial_input trial_output
                 if {min($trial_input, $trial_output) > $best_worst + 3.0} {
                     set best $cell
                     set best_worst [expr {min($trial_input, $trial_output)}]
@@ -152,11 +159,8 @@ proc skew_eco_stages {} {
             set best {}
             set best_error Inf
             foreach cell $::env(TOP_STAGE_SKEW_CELLS) {
-                insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name md${link}_eco_trial -net_name md${link}_eco_trial
-                set trial [get_cells -quiet md${link}_eco_trial*]
-                if {[llength $trial] != 1} { error "no single trial buffer at link $link's stage" }
-                set error [expr {abs([mean_arrival $pins] - $before - $::env(TOP_STAGE_ECO_SKEW_PS))}]
-                remove_buffers [get_full_name $trial]
+                set after [trial_delay_cell $cell $pins md${link}_eco_trial {mean_arrival $pins}]
+                set error [expr {abs($after - $before - $::env(TOP_STAGE_ECO_SKEW_PS))}]
                 if {$error < $best_error} {
                     set best $cell
                     set best_error $error
